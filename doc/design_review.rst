@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each row below is a fault that a case
+showed, the fix that the plan and the specification took, and the bench run
+or flow run that covers it. Bench runs are named by their ``+test`` argument
+(tb/README.rst). A second set of cases (S1 to S5) came from a later reading of
+the plan and is kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A noise-power or base-index write lands during a pass. Where it takes
+       effect depends on the phase of the clock crossing, so records differ
+       from run to run, and one record can mix the beta of one MCS index with
+       the threshold of another.
+     - serious
+     - Every write while PASS is set ends with ERROR and changes nothing. PASS
+       stays set until the ranked list is queued.
+     - ``pass_conflicts``
+   * - R2
+     - With AUTO, the last beat of the last user completes the set while its
+       vector and norm writes are still in flight, so the first reads of the
+       pass collide with them. A reload cut short by START mixes old and new
+       subbands.
+     - serious
+     - The first beat of a load clears the user's flag, own-sector beats are
+       dropped during a pass, and the set is complete only when the write
+       pipeline is empty.
+     - ``auto_frames``, ``pass_conflicts``
+   * - R3
+     - A strong user makes every exp term underflow to zero, and ln(0) is
+       undefined.
+     - serious
+     - The exp argument is clamped at 1023/64, so every term is at least 2
+       and the effective SINR saturates.
+     - model tests, ``edges``
+   * - R4
+     - Two binary32 SINRs and the other fields do not fit in 64 bits. A user
+       with no MCS met and a list shorter than 16 were undefined.
+     - minor
+     - 10-bit saturating SINR codes, a "no MCS" code with zero efficiency,
+       and min(16, P) ranked records.
+     - ``users2``, ``users6``
+   * - R5
+     - The reciprocal's operand was not named, so the two SINRs could need
+       two divisions.
+     - minor
+     - One reciprocal r = 1/(s·a·d), with SINR_i = det·a·r − 1 and
+       SINR_j = det·d·r − 1, in a fixed order of binary32 operations.
+     - model against a double-precision reference
+   * - R6
+     - ``hresetn`` rises and the master starts a write at once. A release
+       synchronizer would hold the slave in reset two more cycles while
+       ``hreadyout`` reads 1, and the write would be lost with OKAY.
+     - serious
+     - The fabric flops reset synchronously from ``hresetn`` directly.
+     - ``fabric_reset``
+   * - R7
+     - Gated flops never see a synchronous reset while their gate is off, so
+       USERS and the old ranked list survive a core reset.
+     - serious
+     - Every clock gate's enable is forced on while its domain is in reset.
+     - ``core_reset``, four-state reset simulation
+   * - R8
+     - A core reset of one block empties both pass-through pipelines, and
+       the whole row loses the traffic in flight.
+     - serious
+     - The pass-through stages have no reset, and during a core reset the
+       merge passes upstream records only.
+     - ``core_reset``
+   * - R9
+     - A reset of one side during a handshake: a short core reset executes a
+       stale request, a fabric reset clears address and data while the core
+       samples them, a core reset clears read data that the fabric returns
+       with OKAY.
+     - serious
+     - A core reset of at least 11 ``clk`` cycles, a request detector that
+       leaves reset as "seen", and address, data and read-data registers
+       without reset.
+     - ``handshake_resets``, ``resets_together``, random-start reset runs
+   * - R10
+     - USERS = 1 gives no pair and a pass that never ends.
+     - minor
+     - USERS outside 2 to 32 is refused with ERROR.
+     - ``ahb_errors``
+   * - R11
+     - An outline sized from the synthesized netlist lacks scan, taps and hold
+       buffers, and six SRAMs with their channels do not fit in a north row.
+     - serious
+     - The SRAMs stand in a U with pins facing open logic, and the outline is
+       set from the first full pass after scan, taps, tree and repair.
+     - floorplan run at global route, floorplan check
+   * - R12
+     - The sign-off power adds the specified SRAM power to the power in the
+       SRAM views, counting it twice.
+     - serious as reported
+     - Not changed. The view's part follows clock activity and gating, so
+       only adding the specified figure keeps the analysis at or above the
+       specification. The overestimate is stated as conservative.
+     - sign-off ir check, with both parts in its run record
+   * - R13
+     - The 2% drop is judged from the block's M7 pins, so the chip's M8 and M9
+       drop comes on top.
+     - serious as reported
+     - Not changed. The limit is the block's own. The integration notes give
+       the assumed M8 pitch and each strap's current.
+     - sign-off ir check, integration notes
+   * - R14
+     - In shift, a clock gate with its test enable at 1 passes no edge in the
+       flow's timer, so shift hold behind it is never repaired.
+     - serious
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
+       sign-off modes set them.
+     - sign-off timing in shift at FF
+   * - R15
+     - About 4,700 hold buffers for the SRAM inputs were missing from the
+       budgets.
+     - minor
+     - Counted in the cell and area budgets, or reduced by clocking the SRAMs
+       early within the skew limit.
+     - first full pass cell count
+   * - R16
+     - Minimum delays of 0 need hold delay on inputs whose flops are clocked
+       late, which the rule of buffers only between pin and flop forbids.
+     - minor
+     - Port flops are clocked close to the mean arrival.
+     - sign-off hold at FF on the stream inputs
+   * - S1
+     - With AUTO, every pass after the first starts as soon as one user has
+       been reloaded, because the other flags are still set from the last
+       frame. The pass mixes one new user with 31 old ones.
+     - serious
+     - Every LOADED flag is cleared when a pass ends.
+     - ``auto_frames``
+   * - S2
+     - After a core reset SECTOR reads 0, so sector 0's loads are captured as
+       the block's own, and the pass that follows runs on them under another
+       sector's label.
+     - serious
+     - Nothing is captured until SECTOR has been written after a reset. A
+       SECTOR write clears every LOADED flag and discards the load in
+       progress.
+     - ``core_reset``, ``framing``
+   * - S3
+     - An asynchronously asserted internal reset reaches the merge control
+       and the clock-gate enables in the setup window, so a record can leave
+       torn and a gate can pass a short pulse.
+     - serious
+     - The reset synchronizer is built from plain flip-flops, so the internal
+       reset asserts and releases on ``clk`` edges. The 11-cycle minimum
+       allows the two cycles of delay.
+     - structure of the reset synchronizer, sign-off crossings check
+   * - S4
+     - A load partly dropped at the end of a pass, followed by the same user,
+       is taken with its beats shifted and marked loaded.
+     - serious
+     - A load is dropped to its end once a pass has touched it, and a load
+       boundary is also recognized after 64 idle cycles. The source leaves
+       that gap between two loads of one user.
+     - ``framing``
+   * - S5
+     - The pass-through stages of a row of eight start at random and take 16
+       cycles to flush, longer than the minimum core reset.
+     - serious
+     - A power-up minimum of 24 ``clk`` cycles of ``rst_n`` for the whole row
+       with the west valids low.
+     - row bench (eight blocks) from a random start

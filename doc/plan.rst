@@ -1,0 +1,240 @@
+Design plan
+===========
+
+The ESM block is the effective-SINR mapper of the uplink MU-MIMO pairing
+path. One block serves one carrier-sector, and the SoC places eight identical
+blocks in a row between the channel estimator (west) and the uplink scheduler
+(east). It is hardened as one flat ASAP7 macro, level ``esm``, clocked at
+1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C). What the block does at its
+ports is fixed in the interface specification (doc/interface.rst). This
+document covers how it is built: the units, the clocks and resets, the
+floorplan and the budgets.
+
+Units
+-----
+
+==================  ======================  ===========================================
+Unit                Module                  Function
+==================  ======================  ===========================================
+Stream pass-through ``esm_stream_pass``     two ingest stages, west to east, no reset
+Chain merge         ``esm_chain_merge``     two result stages, local records in idle cycles
+Ingest              ``esm_ingest``          loader, framing, LOADED flags, norms
+Vector store        ``esm_vector_store``    six 256x128 SRAMs in two banks of three
+Norm store          ``esm_norm_store``      one 256x64 SRAM, two norms a word
+MCS store           ``esm_mcs_store``       one 64x28 SRAM, two MCS tables
+Sequencer           ``esm_sequencer``       pass control, pair and subband order
+Gram engine         ``esm_gram``            L lanes of complex multiply-accumulate
+Inversion           ``esm_inversion``       binary32 post-MMSE SINR of both users
+EESM                ``esm_eesm``            exp sums, ln, thresholds, MCS selection
+Ranker              ``esm_ranker``          records, queue of 8, ranked list of 16
+AHB-Lite slave      ``esm_ahb_slave``       fabric side, ``hclk``
+Registers           ``esm_cfg_regs``        core side of the handshake, registers
+==================  ======================  ===========================================
+
+The SRAMs, the clock gates and the synchronizers are instantiated only in
+their wrappers (``esm_sram_256x128``, ``esm_sram_256x64``,
+``esm_sram_64x28``, ``esm_clock_gate``, ``esm_sync``, ``esm_reset_sync``).
+
+Data flow
+---------
+
+A beat enters the first pass-through stage and leaves the second one cycle
+later, so the east edge sees it two cycles after the west. The loader reads
+the first stage. Beat k of a subband vector is written into SRAM k of the
+bank that user bit 0 selects, at word ``{user[4:1], subband}``. The norm of
+each vector is summed exactly as the third beat arrives, and the norms of an
+even and an odd subband are written as one word of the norm store.
+
+For each pair (i, j) and subband, the sequencer reads both vectors (the banks
+differ for an even and an odd user, otherwise the two reads follow one
+another) and both norms. The read data is registered next to each SRAM. The
+Gram engine's L lanes each take one beam a cycle, so the 16 beams take 16/L
+cycles, and the cross term leaves as two exact 32-bit sums. The inversion unit
+adds the subband's noise power, converts to binary32 and runs the 13
+operations of the specification on multipliers shared over the 16/L cycles.
+The EESM unit accumulates eight exp terms a subband (two users by four MCS
+indices) into one of two accumulator sets, and finishes the other set, the
+previous pair, serially within the 16 subbands of the current one. The ranker
+turns each result into a record, queues it and inserts it into the ranked
+list.
+
+A pair is issued only when the record queue has a free entry for every pair
+in flight, so a chain that is busy for long stalls the sequencer between
+pairs and never inside one.
+
+Throughput
+~~~~~~~~~~
+
+The Gram engine sets the pace: one pair-subband every 16/L cycles. At 32
+users a pass has 496 pairs, so it takes 496 x 16 x 16/L cycles, 31,744 at
+L = 4, plus the pipeline's fill, the last pair's finish and the 16 ranked
+records, about 200 cycles. The bound of the specification,
+pass cycles x L / 126,976 at most 1.02, leaves about 640 cycles of overhead
+at L = 4.
+
+Lane count
+~~~~~~~~~~
+
+L is the parameter ``LANES`` of ``esm_pkg``, 4 in this design. The legal
+values are 2 and 4. The choice is made from the first synthesis of the whole
+block, to come nearest the planned 52,000 cells; the run record of that
+synthesis gives the counts.
+
+Clocks
+------
+
+``clk`` (943 ps) clocks the whole core, and ``hclk`` (2.5 ns) only the AHB-Lite
+slave and its side of the handshake. The two share no timing path in
+``func``. The only crossings are the request, the acknowledge and the core
+reset status, each through a two-flop synchronizer, and the address, data and
+read-data registers, which are held stable while the synchronized request or
+acknowledge is high. The constraints bound each crossing by a maximum delay of
+one ``hclk`` period and remove its hold check.
+
+Clock gates (the kit's ICG, behind ``esm_clock_gate``) enable the ingest
+capture, the Gram engine, the inversion and EESM pipelines, the ranked list
+and the configuration registers only when they have work. Each enable is
+forced on while its domain is in reset, so that gated flops see the
+synchronous reset. The test enable of every gate is ``scan_en`` or
+``test_mode``.
+
+The clock tree is one tree from ``clk`` at the south edge. It reaches all
+eight SRAM clock pins and the port flops of both edges, with insertion delay at
+most 350 ps and skew at most 80 ps. The SRAM clock pins are balanced with the
+flops.
+
+Scan
+~~~~
+
+Eight chains of about equal length cover every flop except the two of the
+reset synchronizer. The ``hclk`` flops form one segment at the head of one
+chain, behind a lockup latch where the clock changes. In ``shift`` both clocks
+run at 10 ns and are timed together, with ``scan_en`` and ``test_mode`` at 1.
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift
+paths behind the clock gates are timed and repaired for hold, and the sign-off
+modes set them by case analysis. The scan ports stand in the RTL with
+``scan_out`` driven low, and the chains are stitched by location after global
+placement.
+
+Resets
+------
+
+The fabric side resets synchronously from ``hresetn`` with no release
+synchronizer, so the slave takes a transfer in the first cycle after the
+reset, as AHB-Lite requires. ``rst_n`` passes through two plain flip-flops on
+``clk``, so the internal core reset asserts and releases on clock edges. An
+asynchronous assertion would reach the merge control and the clock-gate
+enables in their setup window, and could send a torn record or a short clock
+pulse. In ``test_mode`` the synchronizer is bypassed.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The core reset must be seen by the fabric, which samples the core's reset
+status through two flops on ``hclk``. Two consecutive samples need the reset
+to span three ``hclk`` periods plus a setup window, so the minimum is four
+``hclk`` edges, 10.0 ns, which is 10.6 and so 11 ``clk`` cycles. A fabric reset
+needs one ``hclk`` edge to clear the fabric. Two cycles (5 ns) are specified
+so that a request that was raised just before the reset has reached the
+core's synchronizer, or has fallen, before the fabric can start a new one.
+
+A row of eight blocks has 16 pass-through stages without reset. At power-up
+they hold random valid bits, which reach the scheduler within 16 cycles once
+the west inputs are low. The power-up minimum of 24 cycles covers them with
+margin for the two cycles of the reset synchronizer.
+
+Floorplan
+---------
+
+Standard cells take about 7,500 um² after scan: some 10,000 scan flops at 0.36
+to 0.45 um² and 42,000 other cells at about 0.08 um². The eight SRAMs take
+9,217 um² (six of 16.72 x 84 um, one of 16.72 x 42 um, one of 14.63 x 6 um).
+At 56% utilization the core is about 29,800 um², so with a height 1.5 times
+the width it is about 141 by 211 um. The outline is fixed at RTL freeze from
+the area of the first full pass after scan, taps, the tree and repair.
+
+::
+
+                            north (no pins)
+   +---------+--------+--+--------+-------------+---------+
+   |  V0     |  V4    |ch|   V5   |  norm  MCS  |     V2  |
+   |  pins>  |  pins> |  | <pins  |             |  <pins  |
+   |         +--------+--+--------+-------------+         |
+   +---------+  read registers, Gram lanes      +---------+
+   |  V1     |                                  |     V3  |
+   |  pins>  |  inversion, EESM toward the east |  <pins  |
+   |         |  sequencer                       |         |
+   +---------+----------------------------------+---------+
+   west pins   ingest, norm    AHB  clk  scan     ranker   east pins
+                            south
+
+Bank 0 (V0, V1, V4) and bank 1 (V2, V3, V5) form a U. Two SRAMs of each bank
+are stacked against the west or east edge, the third stands against the north
+edge, and the two thirds face each other across a channel of about 15 um.
+Every SRAM is mirrored so that its pins face open logic and its clock, address
+and control pins face south. The 384-bit read buses of both banks reach the
+Gram lanes in the middle without crossing a macro. Gaps narrower than 14 um
+between macros, and the channel, hold no cells, because rows that short get
+no taps.
+
+The stream pins lie in the band below the stacks on M4 and M6. Each east pin
+has exactly the offset, layer and shape of its west counterpart, so abutted
+blocks connect without routing. The pass-through registers and their buses run
+along the south of the logic area. The south pins are grouped by interface,
+with the clock near the middle.
+
+Power grid
+~~~~~~~~~~
+
+The grid ends on M7, whose straps are the block's supply pins. The chip's M8
+and M9 grid feeds them from above. Straps cross the SRAMs and join their M4
+supply pins. The static drop is judged with sources where the chip's M8 straps
+are expected to cross the M7 straps, and the limit is 2% per rail. The
+sign-off power adds 3.0 mW for each 256x128 SRAM, 2.0 mW for the 256x64 and
+0.5 mW for the 64x28 to the power that the SRAM views give. The views already
+give about 3 mW each at full clock rate, so the analysis overestimates the
+SRAM power, which is conservative.
+
+Budgets
+-------
+
+Port timing
+~~~~~~~~~~~
+
+The neighbour's 330 ps on each side leaves 943 − 330 − 28 = 585 ps for the
+path from a west pin to its flop and from an east flop to its pin. An east
+output of one block and the west input of the next form one path of
+943 − 28 = 915 ps between two registers, of which each block may use only its
+own share. Every stream port is registered at the edge with only buffers
+between pin and flop, so each side uses a small part of its budget. The port
+flops are clocked close to the mean arrival of the tree, so that minimum
+delays of 0 need no hold delay on the stream inputs.
+
+Cells
+~~~~~
+
+================================  ===============
+Unit                              Estimated cells
+================================  ===============
+Stream pass-through, chain merge  2,000
+Ingest capture and norm           4,000
+Gram engine, four lanes           14,000
+Inversion                         12,000
+EESM                              10,000
+Ranker and record queue           6,000
+AHB, handshake and registers      3,000
+Sequencer                         1,000
+Total                             52,000
+================================  ===============
+
+The SRAM inputs need 50 ps of hold in their views at every corner. Without
+help that is some five delay cells an input, about 4,700 cells for 938
+inputs. Clocking the SRAMs early within the skew limit reduces it, and what
+remains is counted in the cell and area budgets.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT cells. SLVT cells are used only by swapping
+the cells of failing paths after placement, and at most 25% of the cells may
+be SLVT.
