@@ -137,10 +137,11 @@ record, so only upstream records pass.
 Records
 ~~~~~~~
 
-Every pair makes one pair record. After the last pair record of a pass, the
-block sends the ranked records: min(16, P) records for the P pairs of the pass
-with the highest summed efficiency, in descending order, with ties going to
-the pair that came first. All records of a pass leave in that order, with
+Every pair makes one pair record. A ranked record repeats the fields of its
+pair record, with kind ``10`` and its rank filled in. After the last pair
+record of a pass, the block sends the ranked records: min(16, P) records for
+the P pairs of the pass with the highest summed efficiency, in descending
+order, with ties going to the pair that came first. All records of a pass leave in that order, with
 upstream records interleaved.
 
 =======  ==========  ============================================================
@@ -261,12 +262,12 @@ entry:
 
 The sum over the 16 subbands is ``S = E_0 + ... + E_15`` (32 to 2^28). Then:
 
-5. p is the position of the leading one of S (5 to 28), and
-   ``f = ((S << 6) >> p) - 64`` (0 to 63).
-6. ``yq = max(0, (28 - p) * 177 - LN[f])`` with
-   ``LN[n] = round(256 * ln(1 + n/64))`` for n = 0 to 63. yq is
-   -ln(S / 2^28) with 8 fraction bits, so the effective SINR is yq/256 times
-   beta.
+5. q is the position of the leading one of S (5 to 28), and
+   ``f = ((S << 6) >> q) - 64`` (0 to 63).
+6. ``yq = max(0, (28 - q) * 177 - LN[f])`` with
+   ``LN[n] = round(256 * ln(1 + n/64))`` for n = 0 to 63. yq approximates
+   -ln(S / 2^28) with 8 fraction bits (within about 10 units), and the
+   effective SINR is yq/256 times beta.
 7. The index meets its threshold when ``32 * yq >= thr * binv``.
 8. Its SINR code is ``min(1023, floor(16 * yq / binv))``, the effective SINR
    with 2 fraction bits, saturating at 255.75. It is 0 when binv is 0.
@@ -277,9 +278,10 @@ summed efficiency adds its eff. With no index met the user gets the "no MCS"
 code.
 
 ``round`` rounds half away from zero. The table values stand in the model.
-The clamp of step 2 keeps S at 32 or more, so the effective SINR saturates at
-about 15.9 times beta, above every threshold that a table can hold for beta
-of 16 or more.
+The clamp of step 2 keeps S at 32 or more, so yq is at most 4071 and the
+effective SINR saturates at about 15.9 times beta. A table must hold
+``thr * binv <= 130272`` in every entry, so that a saturated user meets every
+threshold. An entry with binv 0 is always met, with code 0.
 
 Register map
 ------------
