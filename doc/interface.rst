@@ -310,7 +310,8 @@ Unused bits read as 0. The MCS table is held in an SRAM, so it has no reset
 value and keeps its contents through both resets.
 
 Writing CTRL with bit 1 set arms a pass. START reads back as 1 while it is
-armed, and clears when the pass starts. A pass starts in the first cycle in
+armed, and clears when the pass starts. Writing bit 1 as 0 does not disarm
+it. A pass starts in the first cycle in
 which PASS is 0, COMPLETE is 1 and START or AUTO is 1. PASS is set from the
 start of the pass until the last ranked record of the pass is queued. At that
 point ``LOADED`` is cleared. COMPLETE is as described under Capture.
@@ -337,7 +338,7 @@ is any of these:
   outside 2 to 32, or an MCS entry with bits 31:28 set.
 
 ``hrdata`` carries the read data in the cycle in which ``hreadyout`` is high
-and a read ends with OKAY, and is 0 in every other cycle. ``hresp`` is 1 only
+and a read ends with OKAY, and is 0 in every other cycle, writes included. ``hresp`` is 1 only
 during an ERROR response. After ``hresetn``, ``hreadyout`` is 1 and
 ``hresp`` 0.
 
@@ -384,9 +385,10 @@ A core reset alone aborts a running pass, clears ``LOADED``, the record
 queue, the ranked list, START, SECTOR_SET and all core registers except the
 MCS table. The pass-through stages keep forwarding, and the result chain
 passes upstream records only. While the core is in reset the fabric side ends
-every core access with ERROR. If the core resets during an access, the fabric
-ends that access with ERROR, and starts no new core access until the previous
-acknowledge has been seen low. The core leaves reset with the request already
+every core access with ERROR. If the core resets during an access before the
+fabric has seen its acknowledge, the fabric ends that access with ERROR, and
+starts no new core access until the previous acknowledge has been seen low. A
+write is then either done once or not at all. The core leaves reset with the request already
 counted as seen, so a request that is still high at release is never
 executed.
 
