@@ -1,0 +1,42 @@
+# The tools behind each step; the rest of the project reaches them only
+# through these variables.
+
+SYNTH_EXE := gatesyn
+PNR_EXE := $(shell command -v laypnr)
+EQUIV_EXE := eqcheck
+
+# synthesis: NETLIST FILE_LIST SDC STAGES_DIR
+SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
+
+# the stock flow, with the router in place of OpenROAD
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+  ESM_NETLIST=$(abspath $(BUILD)/synth.v) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# OpenROAD Tcl on the router; the database it writes is its own, so the
+# open tools get DEF
+PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+write_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(PNR) $(FLOW_HOME)/scripts/write_def.tcl
+write_netlist = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) $(PNR) $(FLOW_HOME)/scripts/write_verilog.tcl
+
+# Equivalence of a netlist with the RTL: scan_en is held low, and the scan
+# outputs, which the RTL ties low, are taken off both sides. The checker
+# refuses inputs in its own folder and paths through links, so it runs in the
+# real build folder with the inputs one folder below.
+EQUIV_NETLIST = $(BUILD)/synth.v
+EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+  $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top esm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v -f $(RTL_LIST)
+	python3 tools/drop_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
+	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]" >> $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
