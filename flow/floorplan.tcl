@@ -17,6 +17,9 @@ proc snap {value pitch} {
 
 # outline
 if {[llength [$block getRows]] == 0} {
+  # the stock floorplan step repairs timing before any step bars cells, and
+  # would bring in SLVT
+  set_dont_use $::env(DONT_USE_CELLS)
   set margin $::env(CORE_MARGIN)
   set width [snap $::env(CORE_WIDTH) $::site_width]
   set height [snap [expr {$width * $::env(CORE_ASPECT_RATIO)}] $::row_height]

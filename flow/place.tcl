@@ -31,7 +31,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
-  > $::env(REPORTS_DIR)/3_place_setup.rpt
-report_checks -path_delay max -format end -group_path_count 200 -digits 1 \
-  > $::env(REPORTS_DIR)/3_place_ends.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/3_place_setup.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 500 -endpoint_path_count 1 -format end \
+  -digits 1 > $::env(REPORTS_DIR)/3_place_ends.rpt

@@ -267,11 +267,26 @@ foreach inst [$block getInsts] {
 if {[llength $scan_flops] == 0} {
   fail "no scan flops"
 }
+# the chains count as stitched once a scan output comes from a scan flop
+proc driver_behind_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
 set stitched 0
-foreach inst $scan_flops {
-  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  set driver [driver_behind_buffers [$bterm getNet]]
+  if {$driver ne "" && [string match SDF* [[$driver getMaster] getName]]} {
     set stitched 1
-    break
   }
 }
 if {$stitched} {
