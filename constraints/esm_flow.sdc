@@ -32,10 +32,11 @@ set_input_delay {*}$core_clock -min 0 $stream_inputs
 set_output_delay {*}$core_clock -max 330 $stream_outputs
 set_output_delay {*}$core_clock -min 0 $stream_outputs
 
-# test ports
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_clock -max 330 $test_inputs
-set_input_delay {*}$core_clock -min 0 $test_inputs
+# test ports; scan_en and test_mode settle well ahead of a shift or capture
+# edge, so their trees get a whole cycle here
+set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max 330 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 330 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
