@@ -1,13 +1,25 @@
-# SLVT only where setup still fails after detailed placement, swapped cell by
-# cell within the same footprint, and at most SLVT_MAX_SHARE percent of the
-# cells.
+# SLVT only on paths that still fail after detailed placement: each round
+# swaps every LVT or RVT cell of the failing paths for its SLVT twin of the
+# same footprint, and at most SLVT_MAX_SHARE percent of the cells may end
+# up SLVT.
 
-set slvt [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
-if {[sta::worst_slack_cmd max] < 0} {
-  unset_dont_use $slvt
-  repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
-  set_dont_use $slvt
+for {set round 1} {$round <= 20} {incr round} {
+  set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $failing] == 0} break
+  set swapped 0
+  foreach path_end $failing {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {![regsub {_ASAP7_75t_[LR]$} [get_name [$inst cell]] _ASAP7_75t_SL twin]} continue
+      set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
+      if {$lib_cell eq ""} continue
+      replace_cell $inst $lib_cell
+      incr swapped
+    }
+  }
+  utl::info FLW 904 "SLVT round $round: [llength $failing] failing endpoints, $swapped cells swapped."
+  if {$swapped == 0} break
 }
 
 set cells 0
