@@ -241,10 +241,10 @@ proc port_behind_buffers {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
       return [expr {$driver eq "" ? "nothing" : [$driver getName]}]
     }
-    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set inverted [expr {$inverted ^ [string match *INV $kind]}]
     set net [[$driver findITerm A] getNet]
   }
   return nothing
@@ -274,7 +274,7 @@ proc driver_behind_buffers {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
