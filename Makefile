@@ -51,6 +51,8 @@ early: $(BUILD)/placed.def
 check-floorplan: $(BUILD)/placed.def
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# rendered large enough to show the cells, then reduced for the run record
 picture: $(BUILD)/placed.def
-	DEF=$< PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	DEF=$< PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert $(BUILD)/placed_full.png -resize 520x -colors 16 $(BUILD)/placed.png
