@@ -18,9 +18,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # 45 nm that the rules ask
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAMs: M5 straps across their M4 supply pins, joined to the M6 straps above
+# SRAMs: M5 straps across their M4 supply pins, joined to the M6 straps
+# above. At the core's pitch of 2.7 um the 6 um tall MCS SRAM dropped 2.5%
+# at its pins in a first estimate, at 1.08 um 1.2%.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x28} -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
