@@ -23,7 +23,7 @@ write_netlist = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) $(PNR) $(F
 # outputs, which the RTL ties low, are taken off both sides. The checker
 # refuses inputs in its own folder and paths through links, so it runs in the
 # real build folder with the inputs one folder below.
-EQUIV_NETLIST = $(BUILD)/synth.v
+EQUIV_NETLIST = $(BUILD)/placed.v
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
