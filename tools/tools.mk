@@ -24,19 +24,18 @@ write_netlist = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) $(PNR) $(F
 # refuses inputs in its own folder and paths through links, so it runs in the
 # real build folder with the inputs one folder below.
 EQUIV_NETLIST = $(BUILD)/placed.v
-EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
   $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	set -e; dir=$$(realpath $(BUILD))/equiv; \
+	rm -rf $$dir; mkdir -p $$dir/in; \
 	$(SYNTH_EXE) ref --top esm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v -f $(RTL_LIST)
-	python3 tools/drop_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
-	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
-	echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]" >> $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
+	  --findings $$dir/in/ref.found -o $$dir/in/ref.v -f $(RTL_LIST); \
+	python3 tools/drop_ports.py scan_out < $(EQUIV_NETLIST) > $$dir/in/net.v; \
+	cp -r $(BUILD)/synth_stages $$dir/in/stages; \
+	cp tools/equiv.yaml $$dir/job.yaml; \
+	echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]" >> $$dir/job.yaml; \
+	cd $$dir && $(EQUIV_EXE) --config job.yaml
