@@ -36,5 +36,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(abspath $(WORK_HOME)/..)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
 export SLVT_MAX_SHARE = 25
