@@ -289,16 +289,39 @@ foreach bterm [$block getBTerms] {
     set stitched 1
   }
 }
+# What a scan net reaches through buffers, inverters and the lockup latch:
+# the scan flops whose SI it drives, and the ports.
+proc scan_sinks {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([regexp {^D[HL]L} $master] && $pin eq "D")} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  list $flops $ports
+}
+
 if {$stitched} {
   set seen {}
   for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     while {1} {
-      set next {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { lappend next [$iterm getInst] }
-      }
+      lassign [scan_sinks $net] next ports
       if {[llength $next] != 1} break
       set inst [lindex $next 0]
       if {[dict exists $seen $inst]} {
@@ -309,8 +332,9 @@ if {$stitched} {
       incr length
       set net [[$inst findITerm QN] getNet]
     }
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    if {$out eq "NULL" || [$out getNet] ne $net} {
+    if {[llength $next] > 1} {
+      fail "chain $chain forks after $length flops"
+    } elseif {"scan_out\[$chain\]" ni $ports} {
       fail "chain $chain stops after $length flops, short of scan_out\[$chain\]"
     }
     puts "chain $chain: $length flops"
