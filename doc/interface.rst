@@ -98,8 +98,10 @@ A beat is an own-sector beat when its sector equals ``SECTOR``. The loader
 counts the own-sector beats of a load from 0 to 47 and writes each beat to
 the vector store. A load boundary is recognized in three ways: after the
 48th beat, when the user field changes, and when 64 cycles pass without an
-own-sector beat. A load that ends at a boundary before its 48th beat is a
-framing error. It increments ``FRAMING`` and leaves that user unloaded.
+own-sector beat. A captured load that ends at a boundary before its 48th
+beat is a framing error. It increments ``FRAMING`` and leaves that user
+unloaded. A load that is being dropped (below) is not counted when it ends
+early.
 
 The first beat of a captured load clears the user's bit in ``LOADED``. The
 48th beat sets it, once the beat's vector write and the subband's norm write
@@ -109,12 +111,15 @@ load of 48 beats.
 Own-sector beats are not captured, and are counted in ``DROPPED``, in these
 cases:
 
-* while the pass flag is set (the load then stays uncaptured to its end,
-  even if the pass ends in the middle of it);
+* while the pass flag is set, from the cycle in which the pass starts (the
+  load then stays uncaptured to its end, even if the pass ends in the middle
+  of it);
 * before ``SECTOR`` has been written after a core reset;
 * after a ``SECTOR`` write, until the loader sees the next load boundary
-  (a user change or the idle gap), so that a load cut by the write is never
-  taken as a new one.
+  (a user change, or the idle gap counted from the write), so that a load cut
+  by the write is never taken as a new one. A source therefore leaves 64
+  cycles between a ``SECTOR`` write and the first load that must be
+  captured.
 
 The set is complete when ``LOADED`` holds every user below ``USERS`` and no
 vector or norm write is pending. At the end of every pass all ``LOADED``
