@@ -20,7 +20,14 @@ name = ["clk", "hclk", "rst_n"]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["ing_*", "res_*", "scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ing_*", "res_*", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
