@@ -1,6 +1,4 @@
-# openroad -exit scripts/check_floorplan.tcl, with DEF set in the
-# environment: holds a placed design and flow/config.mk to the floorplan and
-# scan targets, and prints a line for each miss.
+# openroad -exit scripts/check_floorplan.tcl, with DEF set in the environment
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
