@@ -95,7 +95,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/esm_func.sdc"
+      "constraints/esm_flow.sdc"
     ]
   },
   "goal": {
