@@ -7,7 +7,7 @@ foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
-# the flow sources this file inside a procedure, so shared values are global
+# the flow sources this file inside a procedure, so the procedures below read globals
 set ::site_width [expr {[$site getWidth] / double($dbu)}]
 set ::row_height [expr {[$site getHeight] / double($dbu)}]
 
