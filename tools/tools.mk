@@ -39,3 +39,7 @@ equiv: $(EQUIV_NETLIST)
 	cp tools/equiv.yaml $$dir/job.yaml; \
 	echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]" >> $$dir/job.yaml; \
 	cd $$dir && $(EQUIV_EXE) --config job.yaml
+
+# simulation: called with -f FILE_LIST --top TOP
+SIM_EXE := poppy
+SIMULATE = $(SIM_EXE) sim
