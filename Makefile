@@ -10,7 +10,7 @@ include tools/tools.mk
 RTL = $(filter %.sv %.v %.svh,$(shell sed -e 's@//.*@@' $(RTL_LIST) 2>/dev/null))
 FLOORPLAN_TCL = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-.PHONY: synth floorplan place early check-floorplan picture FORCE
+.PHONY: synth floorplan place early check-floorplan picture scan-sim FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -37,7 +37,7 @@ $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.sum
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
 	$(call write_def,$(BUILD)/floorplan.odb,$(BUILD)/floorplan.def)
 
-$(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/place.sum
+$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/scan_chains.txt &: $(BUILD)/place.sum
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	$(call write_def,$(BUILD)/placed.odb,$(BUILD)/placed.def)
@@ -56,3 +56,10 @@ picture: $(BUILD)/placed.def
 	DEF=$< PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	convert $(BUILD)/placed_full.png -resize 520x -colors 16 $(BUILD)/placed.png
+
+# shift through every chain of the placed netlist
+SCAN_NETLIST = $(BUILD)/placed.v
+
+scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+	python3 scripts/scan_shift_sim.py --netlist $< --chains $(BUILD)/scan_chains.txt \
+	  --work $(BUILD)/scan_sim --simulator "$(SIMULATE)" --threads $(THREADS)
