@@ -76,9 +76,10 @@ Lane count
 ~~~~~~~~~~
 
 L is the parameter ``LANES`` of ``esm_pkg``, 4 in this design. The legal
-values are 2 and 4. The choice is made from the first synthesis of the whole
-block, to come nearest the planned 52,000 cells; the run record of that
-synthesis gives the counts.
+values are 2 and 4. The first synthesis of the whole block gave 40,906 cells
+with four lanes and 37,374 with two (runs/synth_first.rst), against the
+planned 52,000. Four lanes come nearer, and only four lanes meet the
+throughput bound, so L is 4.
 
 Clocks
 ------
