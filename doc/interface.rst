@@ -101,7 +101,7 @@ the vector store. A load boundary is recognized in three ways: after the
 own-sector beat. A captured load that ends at a boundary before its 48th
 beat is a framing error. It increments ``FRAMING`` and leaves that user
 unloaded. A load that is being dropped (below) is not counted when it ends
-early.
+early, and neither is a load cut by a ``SECTOR`` write, which is discarded.
 
 The first beat of a captured load clears the user's bit in ``LOADED``. The
 48th beat sets it, once the beat's vector write and the subband's norm write
@@ -390,7 +390,10 @@ A core reset alone aborts a running pass, clears ``LOADED``, the record
 queue, the ranked list, START, SECTOR_SET and all core registers except the
 MCS table. The pass-through stages keep forwarding, and the result chain
 passes upstream records only. While the core is in reset the fabric side ends
-every core access with ERROR. If the core resets during an access before the
+every core access with ERROR. The fabric learns of the core reset and of its
+end through a two-flop synchronizer on ``hclk``, so an access that starts up
+to three ``hclk`` cycles after the core leaves reset may still end with
+ERROR. If the core resets during an access before the
 fabric has seen its acknowledge, the fabric ends that access with ERROR, and
 starts no new core access until the previous acknowledge has been seen low. A
 write is then either done once or not at all. The core leaves reset with the request already
