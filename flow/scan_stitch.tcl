@@ -332,8 +332,9 @@ proc scan_input {element} {
   return $iterm
 }
 
-# The RTL ties every scan output low: the tie goes, and a buffer beside the
-# pin drives it from the chain's last flop.
+# The RTL ties every scan output low: the tie goes, and an AND gate beside
+# the pin drives it from the chain's last flop and scan_en. Outside shift the
+# output stays low, as in the RTL, and does not toggle with the last flop.
 proc scan_cut_tie {net} {
   if {[llength [$net getBTerms]] != 1} {
     utl::error FLW 934 "[$net getName] joins [llength [$net getBTerms]] ports."
@@ -363,7 +364,7 @@ proc scan_cut_tie {net} {
 }
 
 # stitching
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set port_gate [$db findMaster AND2x2_ASAP7_75t_R]
 set chain 0
 foreach elements $chains {
   set previous [[dict get $scan_inputs $chain] getNet]
@@ -385,12 +386,13 @@ foreach elements $chains {
   set out_port [dict get $scan_outputs $chain]
   set out_net [$out_port getNet]
   scan_cut_tie $out_net
-  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $port_gate scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $out_net
   set box [$out_port getBBox]
-  $buffer setLocation [expr {[$box xMin] - [$port_buffer getWidth] / 2}] [[$block getCoreArea] yMin]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {[$box xMin] - [$port_gate getWidth] / 2}] [[$block getCoreArea] yMin]
+  $gate setPlacementStatus PLACED
   lset chains $chain $resolved
   incr chain
 }

@@ -265,14 +265,15 @@ foreach inst [$block getInsts] {
 if {[llength $scan_flops] == 0} {
   fail "no scan flops"
 }
-# the chains count as stitched once a scan output comes from a scan flop
+# the chains count as stitched once a scan output comes from a scan flop,
+# through buffers and the gate that holds it low outside shift
 proc driver_behind_buffers {net} {
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|AND2)} [[$driver getMaster] getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
@@ -303,7 +304,7 @@ proc scan_sinks {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([regexp {^D[HL]L} $master] && $pin eq "D")} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([regexp {^D[HL]L} $master] && $pin eq "D") || ([regexp {^AND2} $master] && $pin eq "A")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
@@ -341,7 +342,7 @@ if {$stitched} {
     fail "the chains hold [dict size $seen] of [llength $scan_flops] scan flops"
   }
 } else {
-  puts "[llength $scan_flops] scan flops; the chains are not stitched yet"
+  fail "[llength $scan_flops] scan flops, but no scan output comes from a chain"
 }
 
 if {$failures} {
