@@ -69,14 +69,19 @@ set logic_gap 19.0
 set channel 15.0
 set back_gap 2.0
 
+# The lower SRAM of a stack stands two rows below the upper one. Abutted,
+# the upper one's obstruction came within 48 nm of the lower one's rd_out[0]
+# pin in the corner, and the router could not reach that pin within spacing.
+set stack_gap [expr {2 * $::row_height}]
+
 # west stack, pins east
 put [macro [lindex $bank0 0]] $core_left [expr {$core_top - $vector_height}] R180
-put [macro [lindex $bank0 1]] $core_left [expr {$core_top - 2 * $vector_height}] R180
+put [macro [lindex $bank0 1]] $core_left [expr {$core_top - 2 * $vector_height - $stack_gap}] R180
 
 # east stack, pins west
 set east_x [expr {$core_right - $vector_width}]
 put [macro [lindex $bank1 0]] $east_x [expr {$core_top - $vector_height}] MX
-put [macro [lindex $bank1 1]] $east_x [expr {$core_top - 2 * $vector_height}] MX
+put [macro [lindex $bank1 1]] $east_x [expr {$core_top - 2 * $vector_height - $stack_gap}] MX
 
 # the facing pair on the north edge, pins into the channel
 set pair_x [expr {$core_left + $vector_width + $logic_gap}]
