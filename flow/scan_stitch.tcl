@@ -364,6 +364,7 @@ proc scan_cut_tie {net} {
 }
 
 # stitching
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set port_gate [$db findMaster AND2x2_ASAP7_75t_R]
 set chain 0
 foreach elements $chains {
@@ -372,6 +373,15 @@ foreach elements $chains {
     set previous [odb::dbNet_create $block scan_in\[$chain\]]
     [dict get $scan_inputs $chain] connect $previous
   }
+  # a buffer beside the pin, so that no port drives a flop directly
+  set in_port [dict get $scan_inputs $chain]
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm Y] connect $previous
+  set box [$in_port getBBox]
+  $buffer setLocation [expr {[$box xMin] - [$port_buffer getWidth] / 2}] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
   set resolved {}
   foreach element $elements {
     if {$element eq "lockup"} {
