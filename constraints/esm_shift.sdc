@@ -54,3 +54,9 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # the tester holds rst_n while it shifts, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
+
+# In shift every flop takes SI, so the data pins of the core-side handshake
+# registers capture nothing from the fabric; in func their crossing keeps its
+# bound of one hclk period.
+set_false_path -hold -from [get_clocks hclk] \
+  -to [get_pins {u_regs/u_req_sync/meta*/D u_regs/core_address*/D u_regs/core_wdata*/D u_regs/core_write*/D}]
