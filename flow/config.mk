@@ -40,3 +40,28 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(abspath $(WORK_HOME)/..)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
 export SLVT_MAX_SHARE = 25
+
+# Both corners are repaired. The SRAM views are typical only and serve both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L"
+# the tree's own repair would run before the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+# the flow unsets SDC_FILE before the hook that reads it again
+export ESM_SDC = $(SDC_FILE)
+# Sign-off times each corner alone on extracted wires, where hold read a
+# few ps worse than in the flow. 10 ps of margin keeps it met.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# Routing. The filler has no metal but the rails, so it can go in after the
+# detailed route. Each flavor needs its own to match its implant, and the
+# platform's decaps are left out.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
