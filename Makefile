@@ -9,18 +9,31 @@ include tools/tools.mk
 
 RTL = $(filter %.sv %.v %.svh,$(shell sed -e 's@//.*@@' $(RTL_LIST) 2>/dev/null))
 FLOORPLAN_TCL = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).lib) \
+  $(VIEWS)/esm.v $(VIEWS)/esm.spef $(VIEWS)/esm.sdc
 
-.PHONY: synth floorplan place early check-floorplan picture scan-sim FORCE
+.PHONY: synth floorplan place cts grt route final views signoff early check-floorplan picture scan-sim FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v
+views: $(VIEW_FILES)
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp holds their checksums and is rewritten only when these differ.
 $(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl constraints/esm_flow.sdc
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) constraints/esm_flow.sdc
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
+$(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) constraints/esm_flow.sdc
+$(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
+$(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
+$(BUILD)/final.sum: $(BUILD)/routed.odb flow/config.mk
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -45,10 +58,64 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/scan_chains.txt &: $(BUILD)/pla
 $(BUILD)/placed.v: $(BUILD)/placed.odb
 	$(call write_netlist,$<,$@)
 
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.sum
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	$(call write_def,$(BUILD)/cts.odb,$(BUILD)/cts.def)
+
+$(BUILD)/grt.odb $(BUILD)/grt.def &: $(BUILD)/grt.sum
+	$(ORFS) do-grt
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
+	$(call write_def,$(BUILD)/grt.odb,$(BUILD)/grt.def)
+
+# detailed route, antenna repair and filler
+$(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	$(call write_def,$(BUILD)/routed.odb,$(BUILD)/routed.def)
+
+# the final stage writes the DEF, the netlist and the SPEF, and the GDS is
+# the flow's KLayout merge of that DEF with the cells' layouts
+FINAL = $(foreach type,odb def v spef gds,$(BUILD)/final.$(type))
+
+$(FINAL) &: $(BUILD)/final.sum
+	$(ORFS) do-finish do-gds
+	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
+
+# Hand-off views, each Liberty file in a session of its own. The views are
+# timed without set_driving_cell, which write_timing_model would count into
+# every arc of the clock port.
+$(VIEWS)/esm_views.sdc: constraints/esm_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS)/esm_views.sdc flow/views.tcl
+	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$(abspath $(BUILD)/final.spef) \
+	  SDC=$(abspath $(VIEWS)/esm_views.sdc) OUT=$(abspath $@) $(PNR) flow/views.tcl
+
+$(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt &: $(BUILD)/final.odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW=abstract ODB=$(abspath $(BUILD)/final.odb) OUT=$(abspath $(VIEWS)/esm.lef) \
+	  PINS=$(abspath $(VIEWS)/esm_pins.txt) $(PNR) flow/views.tcl
+
+$(VIEWS)/esm.v: $(BUILD)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/esm.spef: $(BUILD)/final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/esm.sdc: constraints/esm_func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
 early: $(BUILD)/placed.def
 	signoff run signoff/esm.toml --early $(BUILD)/placed.def
 
-check-floorplan: $(BUILD)/placed.def
+FLOORPLAN_DEF = $(BUILD)/placed.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # rendered large enough to show the cells, then reduced for the run record
@@ -63,3 +130,45 @@ SCAN_NETLIST = $(BUILD)/placed.v
 scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 	python3 scripts/scan_shift_sim.py --netlist $< --chains $(BUILD)/scan_chains.txt \
 	  --work $(BUILD)/scan_sim --simulator "$(SIMULATE)" --threads $(THREADS)
+
+# the project's own checks of the final layout and its views; the timed ones
+# read the parasitics of the last whole sign-off run
+SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
+OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty xprop
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+check-clock: $(BUILD)/final.def
+	DEF=$< SPEF_DIR=$(SIGNOFF_SPEF) openroad -no_init -no_splash -exit scripts/clock_tree.tcl
+
+check-slvt: $(BUILD)/final.def
+	python3 scripts/slvt_share.py $<
+
+check-ports: $(VIEW_FILES)
+	python3 scripts/port_budget.py $(VIEWS)
+
+check-pins: $(VIEWS)/esm.lef $(BUILD)/final.def
+	python3 scripts/pin_match.py $^
+
+check-liberty: $(BUILD)/final.def $(VIEW_FILES)
+	DEF=$< SPEF_DIR=$(SIGNOFF_SPEF) VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/liberty_match.tcl
+
+xprop:
+	SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# The whole sign-off of the final layout, then the project's own checks on
+# it; every check runs, and the target fails if any fails. RECORD=1 renews
+# runs/signoff.csv.
+signoff: $(FINAL) $(VIEW_FILES)
+	status=0; \
+	signoff run signoff/esm.toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

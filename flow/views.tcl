@@ -1,0 +1,63 @@
+# make views runs this once for each corner (VIEW ss, tt or ff) and once with
+# VIEW abstract, with the files in ODB, SDC, SPEF, OUT and PINS.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
+
+if {$::env(VIEW) eq "abstract"} {
+  read_db $::env(ODB)
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)
+
+  # pins by edge, in order along it
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] == [$die xMin]} {
+      lappend rows [list west $y [[$box getTechLayer] getName] [$bterm getName]]
+    } elseif {[$box xMax] == [$die xMax]} {
+      lappend rows [list east $y [[$box getTechLayer] getName] [$bterm getName]]
+    } elseif {[$box yMin] == [$die yMin]} {
+      lappend rows [list south $x [[$box getTechLayer] getName] [$bterm getName]]
+    } else {
+      lappend rows [list north $x [[$box getTechLayer] getName] [$bterm getName]]
+    }
+  }
+  set handle [open $::env(PINS) w]
+  puts $handle "edge   offset_um  layer  pin"
+  foreach row [lsort -index 0 [lsort -real -index 1 $rows]] {
+    lassign $row edge offset layer name
+    puts $handle [format "%-5s  %9.3f  %-5s  %s" $edge $offset $layer $name]
+  }
+  close $handle
+  exit
+}
+
+# one corner's libraries; the SRAM views are typical only and serve every corner
+set corner [string toupper $::env(VIEW)]
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# the model would carry the source latency of the clocks into every arc
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name esm_$::env(VIEW) -cell_name esm $::env(OUT)
