@@ -399,10 +399,17 @@ foreach elements $chains {
   set gate [odb::dbInst_create $block $port_gate scan_out_gate_$chain]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable_net
-  [$gate findITerm Y] connect $out_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  # and a buffer between the gate and the pin, so that no port meets logic
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out_net
   set box [$out_port getBBox]
   $gate setLocation [expr {[$box xMin] - [$port_gate getWidth] / 2}] [[$block getCoreArea] yMin]
   $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {[$box xMin] - [$port_buffer getWidth] / 2}] [expr {[[$block getCoreArea] yMin] + [$port_buffer getHeight]}]
+  $buffer setPlacementStatus PLACED
   lset chains $chain $resolved
   incr chain
 }
