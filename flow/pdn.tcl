@@ -22,7 +22,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # above. At the core's pitch of 2.7 um the 6 um tall MCS SRAM dropped 2.5%
 # at its pins in a first estimate, at 1.08 um 1.2%.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x28} -halo {2 2 2 2} -grid_over_boundary
+  -cells {fakeram_256x128 fakeram_256x64} -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Only one M6 strap of each net crosses the 6 um tall MCS SRAM, so its
+# current runs up to 5 um along M5. Straps of 0.312 um there took 1.9 mV off
+# its drop.
+define_pdn_grid -name mcs -voltage_domains CORE -macro \
+  -cells fakeram7_64x28 -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid mcs -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_connect -grid mcs -layers {M4 M5}
+add_pdn_connect -grid mcs -layers {M5 M6}
