@@ -7,6 +7,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -15,6 +17,10 @@ import esm_model as model  # noqa: E402
 CASES_DIR = ROOT / "tests" / "cases"
 FULL_SCALE = (-2048, 2047)
 NOISE_MAX = (1 << 32) - 1
+
+# binv of the entry that the steps, ties and collinear cases select: xq steps
+# at every half unit of SINR, and the SINR code moves by about two per step
+STEP_BINV = 32
 
 
 # random draws
@@ -112,6 +118,221 @@ def negative_determinant_pair(source, noise):
     raise RuntimeError("no vector pair with a negative determinant was found")
 
 
+# sinrs on the steps of xq
+
+def binary32_steps(a, d, s, real, imaginary, other_way=None):
+    """The binary32 steps on int64 arrays, each with its exact value where that is a sum or product.
+
+    other_way names a step whose result is replaced by the other neighbour of its exact value, as a
+    tie rounded the wrong way would give; r_down and r_up move the reciprocal by one ulp.
+    """
+    steps = {}
+
+    def rounded(name, result, exact):
+        if other_way == name:
+            result = (2 * exact - result.astype(np.float64)).astype(np.float32)
+        steps[name] = result
+        steps[name + "_exact"] = exact
+        return result
+
+    wide = lambda value: value.astype(np.float64)
+    one = np.float32(1.0)
+    with np.errstate(all="ignore"):
+        a = rounded("a", wide(a).astype(np.float32), wide(a))
+        d = rounded("d", wide(d).astype(np.float32), wide(d))
+        s = rounded("s", wide(s).astype(np.float32), wide(s))
+        real = rounded("re", wide(real).astype(np.float32), wide(real))
+        imaginary = rounded("im", wide(imaginary).astype(np.float32), wide(imaginary))
+        p = rounded("p", a * d, wide(a) * wide(d))
+        cr = rounded("cr", real * real, wide(real) * wide(real))
+        ci = rounded("ci", imaginary * imaginary, wide(imaginary) * wide(imaginary))
+        c2 = rounded("c2", cr + ci, wide(cr) + wide(ci))
+        det = rounded("det", p - c2, wide(p) - wide(c2))
+        t = rounded("t", s * p, wide(s) * wide(p))
+        r = one / t
+        if other_way == "r_down":
+            r = np.nextafter(r, np.float32(0.0))
+        if other_way == "r_up":
+            r = np.nextafter(r, np.float32(np.inf))
+        ui = rounded("ui", det * a, wide(det) * wide(a))
+        vi = rounded("vi", ui * r, wide(ui) * wide(r))
+        uj = rounded("uj", det * d, wide(det) * wide(d))
+        vj = rounded("vj", uj * r, wide(uj) * wide(r))
+        sinr_i = vi - one
+        sinr_j = vj - one
+    zero = np.float32(0.0)
+    sinr_i = np.where(det > 0, np.maximum(sinr_i, zero), zero).astype(np.float32)
+    sinr_j = np.where(det > 0, np.maximum(sinr_j, zero), zero).astype(np.float32)
+    return steps, sinr_i, sinr_j
+
+
+def array_sinrs(norm_i, norm_j, cross_real, cross_imaginary, noise):
+    """The SINRs of model.pair_sinr on arrays, for a nonzero noise."""
+    noise = np.int64(noise)
+    _, sinr_i, sinr_j = binary32_steps(norm_i + noise, norm_j + noise, noise, cross_real, cross_imaginary)
+    return sinr_i, sinr_j
+
+
+def step_side(sinrs, binv):
+    """1 where a SINR lies exactly on a step of xq, -1 where it lies one ulp below one, else 0."""
+    scale = binv / 16
+    here = sinrs.astype(np.float64) * scale
+    above = np.nextafter(sinrs, np.float32(np.inf)).astype(np.float64) * scale
+    side = np.where(here == np.floor(here), 1, np.where(above == np.floor(above), -1, 0))
+    return np.where((sinrs >= 1) & (here < model.XQ_MAX), side, 0)
+
+
+def moves_result(parameters, user, sinr, side):
+    """Whether a one-ulp move of the SINR across its step, in every subband, changes the user's result."""
+    moved = np.nextafter(sinr, np.float32(-np.inf if side > 0 else np.inf))
+    table = parameters.table_of(user)
+    base = parameters.base[user]
+    return (model.select_mcs([sinr] * model.SUBBANDS, base, table, parameters)
+            != model.select_mcs([moved] * model.SUBBANDS, base, table, parameters))
+
+
+def candidate_vectors(source, count, amplitude):
+    scales = [source.uniform(0.6, 1.2) for _ in range(count)]
+    values = [source.integer(-int(amplitude * scale), int(amplitude * scale))
+              for scale in scales for _ in range(2 * model.BEAMS)]
+    return np.array(values, dtype=np.int64).reshape(count, model.BEAMS, 2)
+
+
+def vector_on_step(source, parameters, vectors, amplitude, batch=4000):
+    """A random vector that puts the SINR of one side of a pair with an earlier vector on a step."""
+    noise = parameters.noise[0]
+    earlier = np.array(vectors, dtype=np.int64)
+    earlier_norms = (earlier ** 2).sum(axis=(1, 2))
+    while True:
+        candidates = candidate_vectors(source, batch, amplitude)
+        norms = (candidates ** 2).sum(axis=(1, 2))
+        real = candidates[..., 0] @ earlier[..., 0].T + candidates[..., 1] @ earlier[..., 1].T
+        imaginary = candidates[..., 1] @ earlier[..., 0].T - candidates[..., 0] @ earlier[..., 1].T
+        sinrs_i, sinrs_j = array_sinrs(earlier_norms[None, :], norms[:, None], real, imaginary, noise)
+        sides_i = step_side(sinrs_i, STEP_BINV)
+        sides_j = step_side(sinrs_j, STEP_BINV)
+        for index in np.flatnonzero((sides_i != 0).any(axis=1) | (sides_j != 0).any(axis=1)):
+            for user in range(len(vectors)):
+                hits = [
+                    (user, sinrs_i[index, user], sides_i[index, user]),
+                    (len(vectors), sinrs_j[index, user], sides_j[index, user]),
+                ]
+                for position, (owner, sinr, side) in enumerate(hits):
+                    if side and moves_result(parameters, owner, sinr, side):
+                        expected = model.pair_sinr(int(earlier_norms[user]), int(norms[index]), int(real[index, user]),
+                                                   int(imaginary[index, user]), noise)
+                        if expected[position] != sinr:
+                            raise RuntimeError("the array SINRs differ from the model")
+                        return candidates[index]
+
+
+# rounding ties
+
+def rounded_tie(steps, step, direction):
+    """Where the exact value of a step lies halfway between two binary32 numbers and was rounded
+    towards zero (direction < 0) or away from it (direction > 0), or either way (0)."""
+    exact = steps[step + "_exact"]
+    mantissa, _ = np.frexp(np.abs(exact))
+    low = (mantissa * 2.0 ** 53).astype(np.int64) & ((1 << 29) - 1)
+    tie = low == 1 << 28
+    towards_zero = np.abs(steps[step].astype(np.float64)) < np.abs(exact)
+    if direction < 0:
+        return tie & towards_zero
+    if direction > 0:
+        return tie & ~towards_zero
+    return tie
+
+
+def filler(total, slots):
+    values = []
+    for _ in range(slots):
+        value = min(FULL_SCALE[1], math.isqrt(max(total, 0)))
+        values.append(value)
+        total -= value * value
+    return values if total == 0 else None
+
+
+def tie_vectors(shared_i, shared_j, extra_i, extra_j):
+    """Vectors that share beams 0 to 3, with the rest of each norm in beams the other user leaves empty."""
+    slots_i = filler(extra_i, 12)
+    slots_j = filler(extra_j, 12)
+    if slots_i is None or slots_j is None:
+        return None
+    empty = [(0, 0)] * 6
+    pairs_i = list(zip(slots_i[0::2], slots_i[1::2]))
+    pairs_j = list(zip(slots_j[0::2], slots_j[1::2]))
+    return list(shared_i) + pairs_i + empty, list(shared_j) + empty + pairs_j
+
+
+def pair_geometry(source, shape):
+    amplitude = int(source.log_uniform(*shape["amplitude"]))
+    shared_i = [(source.integer(-amplitude, amplitude), source.integer(-amplitude, amplitude)) for _ in range(4)]
+    angle = source.uniform(0.0, 2.0 * math.pi)
+    gain = source.log_uniform(*shape["gain"]) * complex(math.cos(angle), math.sin(angle))
+    spread = source.log_uniform(*shape["spread"])
+    shared_j = []
+    for in_phase, quadrature in shared_i:
+        value = gain * complex(in_phase, quadrature)
+        shared_j.append((clip_sample(round(value.real + source.uniform(-spread, spread))),
+                         clip_sample(round(value.imag + source.uniform(-spread, spread)))))
+    extra_i = int(source.log_uniform(*shape["extra_i"]))
+    extra_j = int(source.log_uniform(*shape["extra_j"]))
+    noise = round(source.log_uniform(*shape["noise"]))
+    return shared_i, shared_j, extra_i, extra_j, noise
+
+
+def decides_result(parameters, sinr, other):
+    """Whether a SINR in one subband, with the other subbands saturated, selects another MCS result than other."""
+    strong = [np.float32(1.0e6)] * (model.SUBBANDS - 1)
+    return model.select_mcs([sinr] + strong, 28, 0, parameters) != model.select_mcs([other] + strong, 28, 0, parameters)
+
+
+def tie_pair(source, parameters, step, direction, shape, batch=2000):
+    """Vectors of a pair in one subband, and its noise, where a tie of the step decides an MCS result."""
+    while True:
+        rows = [pair_geometry(source, shape) for _ in range(batch)]
+        shared_i = np.array([row[0] for row in rows], dtype=np.int64)
+        shared_j = np.array([row[1] for row in rows], dtype=np.int64)
+        noise = np.array([row[4] for row in rows], dtype=np.int64)
+        norm_i = (shared_i ** 2).sum(axis=(1, 2)) + np.array([row[2] for row in rows], dtype=np.int64)
+        norm_j = (shared_j ** 2).sum(axis=(1, 2)) + np.array([row[3] for row in rows], dtype=np.int64)
+        real = (shared_i[..., 0] * shared_j[..., 0] + shared_i[..., 1] * shared_j[..., 1]).sum(axis=1)
+        imaginary = (shared_i[..., 0] * shared_j[..., 1] - shared_i[..., 1] * shared_j[..., 0]).sum(axis=1)
+        arguments = (norm_i + noise, norm_j + noise, noise, real, imaginary)
+        steps, sinr_i, sinr_j = binary32_steps(*arguments)
+        _, other_i, other_j = binary32_steps(*arguments, other_way=step)
+        tie = rounded_tie(steps, step, direction)
+        for index in np.flatnonzero(tie & ((sinr_i != other_i) | (sinr_j != other_j))):
+            if (decides_result(parameters, sinr_i[index], other_i[index])
+                    or decides_result(parameters, sinr_j[index], other_j[index])):
+                vectors = tie_vectors(rows[index][0], rows[index][1], rows[index][2], rows[index][3])
+                if vectors is not None:
+                    return vectors, rows[index][4]
+
+
+def reciprocal_pair(parameters, noise, norm_exponent, way):
+    """Vectors of a pair whose a and d are powers of two, so that t = s * p has the short mantissa of
+    the noise, with a cross term for which the last bit of the reciprocal decides an MCS result."""
+    a = 1 << norm_exponent
+    d = 1 << noise.bit_length()
+    span = math.isqrt(a - noise)
+    grid = np.arange(-span, span + 1, dtype=np.int64)
+    in_phase, quadrature = [values.ravel() for values in np.meshgrid(grid, grid)]
+    inside = in_phase ** 2 + quadrature ** 2 <= a - noise
+    in_phase, quadrature = in_phase[inside], quadrature[inside]
+    count = len(in_phase)
+    arguments = (np.full(count, a), np.full(count, d), np.full(count, noise), in_phase, -quadrature)
+    _, sinr_i, _ = binary32_steps(*arguments)
+    _, other_i, _ = binary32_steps(*arguments, other_way=way)
+    for index in np.flatnonzero(sinr_i != other_i):
+        if decides_result(parameters, sinr_i[index], other_i[index]):
+            shared_i = [(int(in_phase[index]), int(quadrature[index]))] + [(0, 0)] * 3
+            shared_j = [(1, 0)] + [(0, 0)] * 3
+            extra_i = a - noise - int(in_phase[index] ** 2 + quadrature[index] ** 2)
+            return tie_vectors(shared_i, shared_j, extra_i, d - noise - 1)
+    raise RuntimeError(f"no cross term makes the reciprocal of {noise} decide a result")
+
+
 # cases
 
 def workload():
@@ -194,12 +415,130 @@ def reload():
     return parameters, samples
 
 
+def steps():
+    source = Source(1020)
+    users = 32
+    noise = 116_411
+    tables = realistic_tables()
+    tables[model.TABLE_SIZE - 1] = model.McsEntry(STEP_BINV, 0, 20).pack()
+    parameters = model.Parameters(users, 2, 0, [noise] * model.SUBBANDS, [28] * model.TABLE_SIZE, tables)
+    vectors = [candidate_vectors(source, 1, 1400.0)[0]]
+    while len(vectors) < users:
+        vectors.append(vector_on_step(source, parameters, vectors, 1400.0))
+    samples = [[[(int(in_phase), int(quadrature)) for in_phase, quadrature in vector]] * model.SUBBANDS
+               for vector in vectors]
+    return parameters, samples
+
+
+def collinear():
+    source = Source(1022)
+    users = 32
+    noise = [round(source.log_uniform(1.0, 3000.0)) for _ in range(model.SUBBANDS)]
+    gains = []
+    for _ in range(users):
+        angle = source.uniform(0.0, 2.0 * math.pi)
+        gains.append(source.uniform(0.35, 1.0) * complex(math.cos(angle), math.sin(angle)))
+    spreads = [source.log_uniform(0.5, 30.0) for _ in range(users)]
+
+    samples = [[] for _ in range(users)]
+    for _ in range(model.SUBBANDS):
+        common = [complex(source.uniform(*FULL_SCALE), source.uniform(*FULL_SCALE)) for _ in range(model.BEAMS)]
+        for user in range(users):
+            row = []
+            for value in common:
+                scaled = gains[user] * value
+                row.append((clip_sample(round(scaled.real + source.normal(spreads[user]))),
+                            clip_sample(round(scaled.imag + source.normal(spreads[user])))))
+            samples[user].append(row)
+
+    tables = realistic_tables()
+    tables[model.TABLE_SIZE - 1] = model.McsEntry(STEP_BINV, 0, 20).pack()
+    parameters = model.Parameters(users, 4, 0, noise, [28] * model.TABLE_SIZE, tables)
+    return parameters, samples
+
+
+def ladder():
+    source = Source(1026)
+    users = 32
+    noise = (1 << 21) + source.integer(0, 1 << 20)
+    order = list(range(1, users))
+    for last in range(len(order) - 1, 0, -1):
+        other = source.integer(0, last)
+        order[last], order[other] = order[other], order[last]
+
+    # user 0 has no signal, so its sums reach 2^28
+    samples = [[[(0, 0)] * model.BEAMS] * model.SUBBANDS] + [None] * (users - 1)
+    binv = [700] + [0] * (users - 1)
+    for rank, user in enumerate(order):
+        xq = 1150.0 * rank / (users - 2)
+        binv[user] = min(2047, round(512 * 4.0 ** source.uniform(0.0, 1.0)))
+        sinr = (xq + 0.5) * 16 / binv[user]
+        vector = random_vector(source, 500.0)
+        scale = math.sqrt(sinr * noise / model.norm(vector))
+        vector = [(clip_sample(round(in_phase * scale)), clip_sample(round(quadrature * scale)))
+                  for in_phase, quadrature in vector]
+        samples[user] = [vector] * model.SUBBANDS
+
+    # each user's highest index is its own entry, always met
+    tables = [model.McsEntry(1024, 0, 1).pack()] * (2 * model.TABLE_SIZE)
+    base = [0] * model.TABLE_SIZE
+    tsel = 0
+    for user in range(users):
+        table = user % 2
+        top = model.TABLE_SIZE - 1 - user // 2
+        base[user] = top - (model.MCS_SPAN - 1)
+        tsel |= table << user
+        tables[table * model.TABLE_SIZE + top] = model.McsEntry(binv[user], 0, source.integer(0, 63)).pack()
+    parameters = model.Parameters(users, 6, tsel, [noise] * model.SUBBANDS, base, tables)
+    return parameters, samples
+
+
+# one pair of users for each subband of the ties case: reciprocals of short mantissas, then ties
+# of the steps, rounded towards zero (-1) or either way (0). each tie search draws from its own
+# seed, picked so that its first batch holds such a pair; the search goes on past it otherwise
+RECIPROCAL_NOISES = [(3, 9), (5, 9), (7, 10), (9, 10), (11, 10), (13, 11)]
+TIE_SHAPES = {
+    "small": dict(amplitude=(30, 300), gain=(0.05, 1.0), spread=(0.3, 30), extra_i=(1, 1e5), extra_j=(1, 1e4), noise=(1, 3000)),
+    "tiny": dict(amplitude=(5, 60), gain=(0.3, 1.5), spread=(0.3, 3), extra_i=(1, 2000), extra_j=(1, 2000), noise=(1, 30)),
+    "large": dict(amplitude=(30, 2000), gain=(0.05, 1.0), spread=(0.3, 300), extra_i=(1, 1e6), extra_j=(1, 1e6), noise=(1, 3000)),
+    "parallel": dict(amplitude=(1400, 2047), gain=(0.5, 1.0), spread=(0.3, 3), extra_i=(1, 300), extra_j=(1, 300), noise=(1, 4)),
+}
+TIE_DESIGNS = [
+    ("cr", -1, "small", 2029), ("ci", -1, "small", 2013), ("ui", -1, "tiny", 2225), ("uj", -1, "tiny", 2206),
+    ("c2", 0, "large", 2000), ("det", 0, "large", 2402), ("t", 0, "tiny", 2139), ("re", 0, "large", 16591),
+    ("a", 0, "parallel", 2000), ("p", 0, "tiny", 2118),
+]
+
+
+def ties():
+    source = Source(1028)
+    users = 32
+    tables = realistic_tables()
+    tables[model.TABLE_SIZE - 1] = model.McsEntry(STEP_BINV, 0, 20).pack()
+    noise = [0] * model.SUBBANDS
+    parameters = model.Parameters(users, 1, 0, noise, [28] * model.TABLE_SIZE, tables)
+    samples = [[random_vector(source, 1500.0) for _ in range(model.SUBBANDS)] for _ in range(users)]
+    pairs = []
+    for noise_value, exponent in RECIPROCAL_NOISES:
+        pairs.append((reciprocal_pair(parameters, noise_value, exponent, "r_down"), noise_value))
+    for step, direction, shape, seed in TIE_DESIGNS:
+        pairs.append(tie_pair(Source(seed), parameters, step, direction, TIE_SHAPES[shape]))
+    for subband, (vectors, noise_value) in enumerate(pairs):
+        noise[subband] = noise_value
+        samples[2 * subband][subband], samples[2 * subband + 1][subband] = vectors
+    return parameters, samples
+
+
 CASES = {
     "workload": workload,
     "users2": users2,
     "users6": users6,
     "edges": edges,
     "reload": reload,
+    "steps": steps,
+    "collinear": collinear,
+    "ladder": ladder,
+    "ties": ties,
 }
 
 

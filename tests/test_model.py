@@ -379,7 +379,7 @@ def test_record_layout():
 
 # generated cases
 
-CASE_NAMES = ["workload", "users2", "users6", "edges", "reload"]
+CASE_NAMES = ["workload", "users2", "users6", "edges", "reload", "steps", "ties", "collinear", "ladder"]
 
 
 @pytest.fixture(scope="module")
@@ -536,7 +536,7 @@ def test_edges_cover_their_corners(loaded):
 
 
 def test_case_tables_rise(loaded):
-    for name in CASE_NAMES:
+    for name in ["workload", "users2", "users6", "edges", "reload"]:
         parameters, _ = loaded[name]
         for table in (0, 1):
             entries = [parameters.entry(table, index) for index in range(32) if parameters.entry(table, index).binv]
