@@ -118,11 +118,14 @@ FLOORPLAN_DEF = $(BUILD)/placed.def
 check-floorplan: $(FLOORPLAN_DEF)
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# rendered large enough to show the cells, then reduced for the run record
-picture: $(BUILD)/placed.def
-	DEF=$< PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
+# rendered large enough to show the cells, then reduced for the run record;
+# PICTURE_DEF=build/esm/final.def gives build/esm/final.png
+PICTURE_DEF = $(BUILD)/placed.def
+
+picture: $(PICTURE_DEF)
+	DEF=$< PNG=$(basename $<)_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-	convert $(BUILD)/placed_full.png -resize 520x -colors 16 $(BUILD)/placed.png
+	convert $(basename $<)_full.png -resize 520x -colors 16 $(basename $<).png
 
 # shift through every chain of the placed netlist
 SCAN_NETLIST = $(BUILD)/placed.v
