@@ -2,3 +2,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 place_first,8dc189d,placement,51.4,0,-3.3,0,not routed,7382
 synth_first,8dc189d,synthesis,,,,,,6401
 synth_lanes2,8dc189d,synthesis (LANES 2),,,,,,5732
+route_abutted,d4ae6d1,detailed route,19.8,0,10.0,0,2,
+route_first,303c938,final,33.0,0,10.4,0,0,7671
+signoff_first,6600518,sign-off,37.2,0,9.1,0,0,7645
+signoff_second,77914cc,sign-off,29.4,0,2.2,0,0,7627
+signoff_third,303c938,sign-off,41.1,0,10.0,0,0,7671
