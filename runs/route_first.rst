@@ -102,15 +102,9 @@ detailed route ended with no violation and no antenna violation.
 The first detailed route (route_abutted, on d4ae6d1 with the tree settings
 that 31130e9 committed), with the stacked SRAMs abutted, ended with two M4
 spacing markers that no later pass and no mending of the routed design
-cleared:
-
-::
-
-  violation type: Metal Spacing
-        srcs: net:_10392_ inst:u_vector_store\/u_bank0_beat0\/u_macro
-        bbox = (17.7760, 128.2320) - (17.8000, 128.2800) on Layer M4
-
-The upper SRAM's obstruction came within 48 nm of ``rd_out[0]`` of the one
+cleared, one at (17.776, 128.232) to (17.800, 128.280) um between the net
+of ``u_bank0_beat1``'s ``rd_out[0]`` and ``u_bank0_beat0``, the other at the
+same place on the east stack. The upper SRAM's obstruction came within 48 nm of ``rd_out[0]`` of the one
 below it, in its corner, on both stacks. The lower SRAMs now stand two rows
 lower (ca9e2e2), and the route is clean.
 
