@@ -135,6 +135,8 @@ if {[info exists ::env(MATCH_ROLE)] && $::env(MATCH_ROLE) eq "view"} {
   while {[$ports has_next]} {
     set port [$ports next]
     set name [get_name $port]
+    # supply pins have no signal to connect
+    if {[get_property $port direction] ni {input output inout}} continue
     set range ""
     if {[$port is_bus]} {
       set members [$port member_iterator]
