@@ -16,8 +16,9 @@ SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# outline, until the first full pass fixes it
-export CORE_WIDTH ?= 141
+# outline frozen with the RTL: 56% of the first full pass's cells, taps,
+# tree and repair (7,765 um2) and SRAMs (9,217 um2)
+export CORE_WIDTH ?= 142.2
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 
