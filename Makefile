@@ -175,3 +175,7 @@ signoff: $(FINAL) $(VIEW_FILES)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# current of each M7 strap, from the last sign-off's drop analysis
+strap-current:
+	python3 scripts/strap_current.py build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv

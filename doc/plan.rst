@@ -151,8 +151,18 @@ Standard cells take about 7,500 um² after scan: some 10,000 scan flops at 0.36
 to 0.45 um² and 42,000 other cells at about 0.08 um². The eight SRAMs take
 9,217 um² (six of 16.72 x 84 um, one of 16.72 x 42 um, one of 14.63 x 6 um).
 At 56% utilization the core is about 29,800 um², so with a height 1.5 times
-the width it is about 141 by 211 um. The outline is fixed at RTL freeze from
-the area of the first full pass after scan, taps, the tree and repair.
+the width it is about 141 by 211 um. The first passes ran on that estimate.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 4e64ffb. The first full pass at a 141 um core
+(runs/signoff_first.rst) placed 7,765 um² of standard cells after scan, taps,
+the clock tree and repair, next to 9,217 um² of SRAMs. At 56% utilization
+that needs a core of 30,325 um², so the outline is frozen at a core of
+142.2 by 213.3 um, with a 1.08 um margin to a die of 144.36 by 215.46 um
+(31,104 um²). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ::
 
@@ -230,8 +240,11 @@ Total                             52,000
 
 The SRAM inputs need 50 ps of hold in their views at every corner. Without
 help that is some five delay cells an input, about 4,700 cells for 938
-inputs. Clocking the SRAMs early within the skew limit reduces it, and what
-remains is counted in the cell and area budgets.
+inputs. The tree builder hangs each SRAM on a leaf buffer of the register
+tree, within the registers' spread of arrivals, and the first full pass
+needed only 292 hold buffers in front of 181 SRAM inputs, out of 2,400 hold
+buffers in all (runs/route_first.rst). They are counted in the area from
+which the outline was frozen.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
