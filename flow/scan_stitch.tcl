@@ -382,6 +382,8 @@ foreach elements $chains {
   set box [$in_port getBBox]
   $buffer setLocation [expr {[$box xMin] - [$port_buffer getWidth] / 2}] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED
+  # timing repair removed one such buffer as needless
+  $buffer setDoNotTouch 1
   set resolved {}
   foreach element $elements {
     if {$element eq "lockup"} {
@@ -410,6 +412,8 @@ foreach elements $chains {
   $gate setPlacementStatus PLACED
   $buffer setLocation [expr {[$box xMin] - [$port_buffer getWidth] / 2}] [expr {[[$block getCoreArea] yMin] + [$port_buffer getHeight]}]
   $buffer setPlacementStatus PLACED
+  $gate setDoNotTouch 1
+  $buffer setDoNotTouch 1
   lset chains $chain $resolved
   incr chain
 }
