@@ -48,28 +48,28 @@ load_ff = 10.0
 # source wherever an M8 strap crosses an M7 strap of its net.
 [power]
 sources.VDD = [
-  ["M7", 3.944, 13.5], ["M7", 14.744, 13.5], ["M7", 25.544, 13.5], ["M7", 36.344, 13.5], ["M7", 47.144, 13.5], ["M7", 57.944, 13.5], ["M7", 68.744, 13.5], ["M7", 79.544, 13.5], ["M7", 90.344, 13.5], ["M7", 101.144, 13.5], ["M7", 111.944, 13.5], ["M7", 122.744, 13.5], ["M7", 133.544, 13.5],
-  ["M7", 3.944, 35.1], ["M7", 14.744, 35.1], ["M7", 25.544, 35.1], ["M7", 36.344, 35.1], ["M7", 47.144, 35.1], ["M7", 57.944, 35.1], ["M7", 68.744, 35.1], ["M7", 79.544, 35.1], ["M7", 90.344, 35.1], ["M7", 101.144, 35.1], ["M7", 111.944, 35.1], ["M7", 122.744, 35.1], ["M7", 133.544, 35.1],
-  ["M7", 3.944, 56.7], ["M7", 14.744, 56.7], ["M7", 25.544, 56.7], ["M7", 36.344, 56.7], ["M7", 47.144, 56.7], ["M7", 57.944, 56.7], ["M7", 68.744, 56.7], ["M7", 79.544, 56.7], ["M7", 90.344, 56.7], ["M7", 101.144, 56.7], ["M7", 111.944, 56.7], ["M7", 122.744, 56.7], ["M7", 133.544, 56.7],
-  ["M7", 3.944, 78.3], ["M7", 14.744, 78.3], ["M7", 25.544, 78.3], ["M7", 36.344, 78.3], ["M7", 47.144, 78.3], ["M7", 57.944, 78.3], ["M7", 68.744, 78.3], ["M7", 79.544, 78.3], ["M7", 90.344, 78.3], ["M7", 101.144, 78.3], ["M7", 111.944, 78.3], ["M7", 122.744, 78.3], ["M7", 133.544, 78.3],
-  ["M7", 3.944, 99.9], ["M7", 14.744, 99.9], ["M7", 25.544, 99.9], ["M7", 36.344, 99.9], ["M7", 47.144, 99.9], ["M7", 57.944, 99.9], ["M7", 68.744, 99.9], ["M7", 79.544, 99.9], ["M7", 90.344, 99.9], ["M7", 101.144, 99.9], ["M7", 111.944, 99.9], ["M7", 122.744, 99.9], ["M7", 133.544, 99.9],
-  ["M7", 3.944, 121.5], ["M7", 14.744, 121.5], ["M7", 25.544, 121.5], ["M7", 36.344, 121.5], ["M7", 47.144, 121.5], ["M7", 57.944, 121.5], ["M7", 68.744, 121.5], ["M7", 79.544, 121.5], ["M7", 90.344, 121.5], ["M7", 101.144, 121.5], ["M7", 111.944, 121.5], ["M7", 122.744, 121.5], ["M7", 133.544, 121.5],
-  ["M7", 3.944, 143.1], ["M7", 14.744, 143.1], ["M7", 25.544, 143.1], ["M7", 36.344, 143.1], ["M7", 47.144, 143.1], ["M7", 57.944, 143.1], ["M7", 68.744, 143.1], ["M7", 79.544, 143.1], ["M7", 90.344, 143.1], ["M7", 101.144, 143.1], ["M7", 111.944, 143.1], ["M7", 122.744, 143.1], ["M7", 133.544, 143.1],
-  ["M7", 3.944, 164.7], ["M7", 14.744, 164.7], ["M7", 25.544, 164.7], ["M7", 36.344, 164.7], ["M7", 47.144, 164.7], ["M7", 57.944, 164.7], ["M7", 68.744, 164.7], ["M7", 79.544, 164.7], ["M7", 90.344, 164.7], ["M7", 101.144, 164.7], ["M7", 111.944, 164.7], ["M7", 122.744, 164.7], ["M7", 133.544, 164.7],
-  ["M7", 3.944, 186.3], ["M7", 14.744, 186.3], ["M7", 25.544, 186.3], ["M7", 36.344, 186.3], ["M7", 47.144, 186.3], ["M7", 57.944, 186.3], ["M7", 68.744, 186.3], ["M7", 79.544, 186.3], ["M7", 90.344, 186.3], ["M7", 101.144, 186.3], ["M7", 111.944, 186.3], ["M7", 122.744, 186.3], ["M7", 133.544, 186.3],
-  ["M7", 3.944, 207.9], ["M7", 14.744, 207.9], ["M7", 25.544, 207.9], ["M7", 36.344, 207.9], ["M7", 47.144, 207.9], ["M7", 57.944, 207.9], ["M7", 68.744, 207.9], ["M7", 79.544, 207.9], ["M7", 90.344, 207.9], ["M7", 101.144, 207.9], ["M7", 111.944, 207.9], ["M7", 122.744, 207.9], ["M7", 133.544, 207.9],
+  ["M7", 3.944, 15.39], ["M7", 14.744, 15.39], ["M7", 25.544, 15.39], ["M7", 36.344, 15.39], ["M7", 47.144, 15.39], ["M7", 57.944, 15.39], ["M7", 68.744, 15.39], ["M7", 79.544, 15.39], ["M7", 90.344, 15.39], ["M7", 101.144, 15.39], ["M7", 111.944, 15.39], ["M7", 122.744, 15.39], ["M7", 133.544, 15.39],
+  ["M7", 3.944, 36.99], ["M7", 14.744, 36.99], ["M7", 25.544, 36.99], ["M7", 36.344, 36.99], ["M7", 47.144, 36.99], ["M7", 57.944, 36.99], ["M7", 68.744, 36.99], ["M7", 79.544, 36.99], ["M7", 90.344, 36.99], ["M7", 101.144, 36.99], ["M7", 111.944, 36.99], ["M7", 122.744, 36.99], ["M7", 133.544, 36.99],
+  ["M7", 3.944, 58.59], ["M7", 14.744, 58.59], ["M7", 25.544, 58.59], ["M7", 36.344, 58.59], ["M7", 47.144, 58.59], ["M7", 57.944, 58.59], ["M7", 68.744, 58.59], ["M7", 79.544, 58.59], ["M7", 90.344, 58.59], ["M7", 101.144, 58.59], ["M7", 111.944, 58.59], ["M7", 122.744, 58.59], ["M7", 133.544, 58.59],
+  ["M7", 3.944, 80.19], ["M7", 14.744, 80.19], ["M7", 25.544, 80.19], ["M7", 36.344, 80.19], ["M7", 47.144, 80.19], ["M7", 57.944, 80.19], ["M7", 68.744, 80.19], ["M7", 79.544, 80.19], ["M7", 90.344, 80.19], ["M7", 101.144, 80.19], ["M7", 111.944, 80.19], ["M7", 122.744, 80.19], ["M7", 133.544, 80.19],
+  ["M7", 3.944, 101.79], ["M7", 14.744, 101.79], ["M7", 25.544, 101.79], ["M7", 36.344, 101.79], ["M7", 47.144, 101.79], ["M7", 57.944, 101.79], ["M7", 68.744, 101.79], ["M7", 79.544, 101.79], ["M7", 90.344, 101.79], ["M7", 101.144, 101.79], ["M7", 111.944, 101.79], ["M7", 122.744, 101.79], ["M7", 133.544, 101.79],
+  ["M7", 3.944, 123.39], ["M7", 14.744, 123.39], ["M7", 25.544, 123.39], ["M7", 36.344, 123.39], ["M7", 47.144, 123.39], ["M7", 57.944, 123.39], ["M7", 68.744, 123.39], ["M7", 79.544, 123.39], ["M7", 90.344, 123.39], ["M7", 101.144, 123.39], ["M7", 111.944, 123.39], ["M7", 122.744, 123.39], ["M7", 133.544, 123.39],
+  ["M7", 3.944, 144.99], ["M7", 14.744, 144.99], ["M7", 25.544, 144.99], ["M7", 36.344, 144.99], ["M7", 47.144, 144.99], ["M7", 57.944, 144.99], ["M7", 68.744, 144.99], ["M7", 79.544, 144.99], ["M7", 90.344, 144.99], ["M7", 101.144, 144.99], ["M7", 111.944, 144.99], ["M7", 122.744, 144.99], ["M7", 133.544, 144.99],
+  ["M7", 3.944, 166.59], ["M7", 14.744, 166.59], ["M7", 25.544, 166.59], ["M7", 36.344, 166.59], ["M7", 47.144, 166.59], ["M7", 57.944, 166.59], ["M7", 68.744, 166.59], ["M7", 79.544, 166.59], ["M7", 90.344, 166.59], ["M7", 101.144, 166.59], ["M7", 111.944, 166.59], ["M7", 122.744, 166.59], ["M7", 133.544, 166.59],
+  ["M7", 3.944, 188.19], ["M7", 14.744, 188.19], ["M7", 25.544, 188.19], ["M7", 36.344, 188.19], ["M7", 47.144, 188.19], ["M7", 57.944, 188.19], ["M7", 68.744, 188.19], ["M7", 79.544, 188.19], ["M7", 90.344, 188.19], ["M7", 101.144, 188.19], ["M7", 111.944, 188.19], ["M7", 122.744, 188.19], ["M7", 133.544, 188.19],
+  ["M7", 3.944, 209.79], ["M7", 14.744, 209.79], ["M7", 25.544, 209.79], ["M7", 36.344, 209.79], ["M7", 47.144, 209.79], ["M7", 57.944, 209.79], ["M7", 68.744, 209.79], ["M7", 79.544, 209.79], ["M7", 90.344, 209.79], ["M7", 101.144, 209.79], ["M7", 111.944, 209.79], ["M7", 122.744, 209.79], ["M7", 133.544, 209.79],
 ]
 sources.VSS = [
-  ["M7", 3.080, 16.2], ["M7", 13.880, 16.2], ["M7", 24.680, 16.2], ["M7", 35.480, 16.2], ["M7", 46.280, 16.2], ["M7", 57.080, 16.2], ["M7", 67.880, 16.2], ["M7", 78.680, 16.2], ["M7", 89.480, 16.2], ["M7", 100.280, 16.2], ["M7", 111.080, 16.2], ["M7", 121.880, 16.2], ["M7", 132.680, 16.2],
-  ["M7", 3.080, 37.8], ["M7", 13.880, 37.8], ["M7", 24.680, 37.8], ["M7", 35.480, 37.8], ["M7", 46.280, 37.8], ["M7", 57.080, 37.8], ["M7", 67.880, 37.8], ["M7", 78.680, 37.8], ["M7", 89.480, 37.8], ["M7", 100.280, 37.8], ["M7", 111.080, 37.8], ["M7", 121.880, 37.8], ["M7", 132.680, 37.8],
-  ["M7", 3.080, 59.4], ["M7", 13.880, 59.4], ["M7", 24.680, 59.4], ["M7", 35.480, 59.4], ["M7", 46.280, 59.4], ["M7", 57.080, 59.4], ["M7", 67.880, 59.4], ["M7", 78.680, 59.4], ["M7", 89.480, 59.4], ["M7", 100.280, 59.4], ["M7", 111.080, 59.4], ["M7", 121.880, 59.4], ["M7", 132.680, 59.4],
-  ["M7", 3.080, 81.0], ["M7", 13.880, 81.0], ["M7", 24.680, 81.0], ["M7", 35.480, 81.0], ["M7", 46.280, 81.0], ["M7", 57.080, 81.0], ["M7", 67.880, 81.0], ["M7", 78.680, 81.0], ["M7", 89.480, 81.0], ["M7", 100.280, 81.0], ["M7", 111.080, 81.0], ["M7", 121.880, 81.0], ["M7", 132.680, 81.0],
-  ["M7", 3.080, 102.6], ["M7", 13.880, 102.6], ["M7", 24.680, 102.6], ["M7", 35.480, 102.6], ["M7", 46.280, 102.6], ["M7", 57.080, 102.6], ["M7", 67.880, 102.6], ["M7", 78.680, 102.6], ["M7", 89.480, 102.6], ["M7", 100.280, 102.6], ["M7", 111.080, 102.6], ["M7", 121.880, 102.6], ["M7", 132.680, 102.6],
-  ["M7", 3.080, 124.2], ["M7", 13.880, 124.2], ["M7", 24.680, 124.2], ["M7", 35.480, 124.2], ["M7", 46.280, 124.2], ["M7", 57.080, 124.2], ["M7", 67.880, 124.2], ["M7", 78.680, 124.2], ["M7", 89.480, 124.2], ["M7", 100.280, 124.2], ["M7", 111.080, 124.2], ["M7", 121.880, 124.2], ["M7", 132.680, 124.2],
-  ["M7", 3.080, 145.8], ["M7", 13.880, 145.8], ["M7", 24.680, 145.8], ["M7", 35.480, 145.8], ["M7", 46.280, 145.8], ["M7", 57.080, 145.8], ["M7", 67.880, 145.8], ["M7", 78.680, 145.8], ["M7", 89.480, 145.8], ["M7", 100.280, 145.8], ["M7", 111.080, 145.8], ["M7", 121.880, 145.8], ["M7", 132.680, 145.8],
-  ["M7", 3.080, 167.4], ["M7", 13.880, 167.4], ["M7", 24.680, 167.4], ["M7", 35.480, 167.4], ["M7", 46.280, 167.4], ["M7", 57.080, 167.4], ["M7", 67.880, 167.4], ["M7", 78.680, 167.4], ["M7", 89.480, 167.4], ["M7", 100.280, 167.4], ["M7", 111.080, 167.4], ["M7", 121.880, 167.4], ["M7", 132.680, 167.4],
-  ["M7", 3.080, 189.0], ["M7", 13.880, 189.0], ["M7", 24.680, 189.0], ["M7", 35.480, 189.0], ["M7", 46.280, 189.0], ["M7", 57.080, 189.0], ["M7", 67.880, 189.0], ["M7", 78.680, 189.0], ["M7", 89.480, 189.0], ["M7", 100.280, 189.0], ["M7", 111.080, 189.0], ["M7", 121.880, 189.0], ["M7", 132.680, 189.0],
-  ["M7", 3.080, 210.6], ["M7", 13.880, 210.6], ["M7", 24.680, 210.6], ["M7", 35.480, 210.6], ["M7", 46.280, 210.6], ["M7", 57.080, 210.6], ["M7", 67.880, 210.6], ["M7", 78.680, 210.6], ["M7", 89.480, 210.6], ["M7", 100.280, 210.6], ["M7", 111.080, 210.6], ["M7", 121.880, 210.6], ["M7", 132.680, 210.6],
+  ["M7", 3.080, 18.09], ["M7", 13.880, 18.09], ["M7", 24.680, 18.09], ["M7", 35.480, 18.09], ["M7", 46.280, 18.09], ["M7", 57.080, 18.09], ["M7", 67.880, 18.09], ["M7", 78.680, 18.09], ["M7", 89.480, 18.09], ["M7", 100.280, 18.09], ["M7", 111.080, 18.09], ["M7", 121.880, 18.09], ["M7", 132.680, 18.09],
+  ["M7", 3.080, 39.69], ["M7", 13.880, 39.69], ["M7", 24.680, 39.69], ["M7", 35.480, 39.69], ["M7", 46.280, 39.69], ["M7", 57.080, 39.69], ["M7", 67.880, 39.69], ["M7", 78.680, 39.69], ["M7", 89.480, 39.69], ["M7", 100.280, 39.69], ["M7", 111.080, 39.69], ["M7", 121.880, 39.69], ["M7", 132.680, 39.69],
+  ["M7", 3.080, 61.29], ["M7", 13.880, 61.29], ["M7", 24.680, 61.29], ["M7", 35.480, 61.29], ["M7", 46.280, 61.29], ["M7", 57.080, 61.29], ["M7", 67.880, 61.29], ["M7", 78.680, 61.29], ["M7", 89.480, 61.29], ["M7", 100.280, 61.29], ["M7", 111.080, 61.29], ["M7", 121.880, 61.29], ["M7", 132.680, 61.29],
+  ["M7", 3.080, 82.89], ["M7", 13.880, 82.89], ["M7", 24.680, 82.89], ["M7", 35.480, 82.89], ["M7", 46.280, 82.89], ["M7", 57.080, 82.89], ["M7", 67.880, 82.89], ["M7", 78.680, 82.89], ["M7", 89.480, 82.89], ["M7", 100.280, 82.89], ["M7", 111.080, 82.89], ["M7", 121.880, 82.89], ["M7", 132.680, 82.89],
+  ["M7", 3.080, 104.49], ["M7", 13.880, 104.49], ["M7", 24.680, 104.49], ["M7", 35.480, 104.49], ["M7", 46.280, 104.49], ["M7", 57.080, 104.49], ["M7", 67.880, 104.49], ["M7", 78.680, 104.49], ["M7", 89.480, 104.49], ["M7", 100.280, 104.49], ["M7", 111.080, 104.49], ["M7", 121.880, 104.49], ["M7", 132.680, 104.49],
+  ["M7", 3.080, 126.09], ["M7", 13.880, 126.09], ["M7", 24.680, 126.09], ["M7", 35.480, 126.09], ["M7", 46.280, 126.09], ["M7", 57.080, 126.09], ["M7", 67.880, 126.09], ["M7", 78.680, 126.09], ["M7", 89.480, 126.09], ["M7", 100.280, 126.09], ["M7", 111.080, 126.09], ["M7", 121.880, 126.09], ["M7", 132.680, 126.09],
+  ["M7", 3.080, 147.69], ["M7", 13.880, 147.69], ["M7", 24.680, 147.69], ["M7", 35.480, 147.69], ["M7", 46.280, 147.69], ["M7", 57.080, 147.69], ["M7", 67.880, 147.69], ["M7", 78.680, 147.69], ["M7", 89.480, 147.69], ["M7", 100.280, 147.69], ["M7", 111.080, 147.69], ["M7", 121.880, 147.69], ["M7", 132.680, 147.69],
+  ["M7", 3.080, 169.29], ["M7", 13.880, 169.29], ["M7", 24.680, 169.29], ["M7", 35.480, 169.29], ["M7", 46.280, 169.29], ["M7", 57.080, 169.29], ["M7", 67.880, 169.29], ["M7", 78.680, 169.29], ["M7", 89.480, 169.29], ["M7", 100.280, 169.29], ["M7", 111.080, 169.29], ["M7", 121.880, 169.29], ["M7", 132.680, 169.29],
+  ["M7", 3.080, 190.89], ["M7", 13.880, 190.89], ["M7", 24.680, 190.89], ["M7", 35.480, 190.89], ["M7", 46.280, 190.89], ["M7", 57.080, 190.89], ["M7", 67.880, 190.89], ["M7", 78.680, 190.89], ["M7", 89.480, 190.89], ["M7", 100.280, 190.89], ["M7", 111.080, 190.89], ["M7", 121.880, 190.89], ["M7", 132.680, 190.89],
+  ["M7", 3.080, 212.49], ["M7", 13.880, 212.49], ["M7", 24.680, 212.49], ["M7", 35.480, 212.49], ["M7", 46.280, 212.49], ["M7", 57.080, 212.49], ["M7", 67.880, 212.49], ["M7", 78.680, 212.49], ["M7", 89.480, 212.49], ["M7", 100.280, 212.49], ["M7", 111.080, 212.49], ["M7", 121.880, 212.49], ["M7", 132.680, 212.49],
 ]
 
 [[macro]]
