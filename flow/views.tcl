@@ -1,5 +1,6 @@
 # make views runs this once for each corner (VIEW ss, tt or ff) and once with
-# VIEW abstract, with the files in ODB, SDC, SPEF, OUT and PINS.
+# VIEW abstract, with the files in ODB, SDC, SPEF, OUT, PINS and, where
+# given, VIEW_SETTINGS.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
@@ -60,4 +61,14 @@ read_spef $::env(SPEF)
 
 # the model would carry the source latency of the clocks into every arc
 set_clock_latency -source 0 [all_clocks]
+
+# The top derates the model's arcs itself, so the model is written without
+# the block's derates, which would otherwise widen every setup and hold.
+unset_timing_derate
+
+# timing settings of the tool that runs this script, if tools/ gives any
+if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+  source $::env(VIEW_SETTINGS)
+}
+
 write_timing_model -library_name esm_$::env(VIEW) -cell_name esm $::env(OUT)
