@@ -159,9 +159,11 @@ RTL freeze
 The RTL was frozen at commit 4e64ffb. The first full pass at a 141 um core
 (runs/signoff_first.rst) placed 7,765 um² of standard cells after scan, taps,
 the clock tree and repair, next to 9,217 um² of SRAMs. At 56% utilization
-that needs a core of 30,325 um², so the outline is frozen at a core of
-142.2 by 213.3 um, with a 1.08 um margin to a die of 144.36 by 215.46 um
-(31,104 um²). Later RTL changes need a reason from a report, a review or a
+that needs a core of 30,325 um², so the outline is frozen at a core width of
+142.2 um and 1.5 times that in height. On the site and row grid the core is
+142.18 by 213.03 um (30,289 um²), and with a 1.08 um margin the die is
+144.34 by 215.19 um (31,061 um²). The first sign-off at this outline read a
+utilization of 56.0%. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 ::
