@@ -19,6 +19,10 @@ PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 write_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(PNR) $(FLOW_HOME)/scripts/write_def.tcl
 write_netlist = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) $(PNR) $(FLOW_HOME)/scripts/write_verilog.tcl
 
+# The hand-off views are timed as sign-off's timer times the layout, with
+# the inputs of a gate that carry one signal taken one by one.
+VIEW_SETTINGS = tools/view_settings.tcl
+
 # Equivalence of a netlist with the RTL: scan_en is held low, and the scan
 # outputs, which the RTL ties low, are taken off both sides. The checker
 # refuses inputs in its own folder and paths through links, so it runs in the
