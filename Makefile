@@ -13,6 +13,7 @@ CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).lib) \
   $(VIEWS)/esm.v $(VIEWS)/esm.spef $(VIEWS)/esm.sdc
+SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
 
 .PHONY: synth floorplan place cts grt route final views signoff early check-floorplan picture scan-sim FORCE
 
@@ -84,13 +85,18 @@ $(FINAL) &: $(BUILD)/final.sum
 
 # Hand-off views, each Liberty file in a session of its own. The views are
 # timed without set_driving_cell, which write_timing_model would count into
-# every arc of the clock port.
+# every arc of the clock port. They are timed on the parasitics of the
+# sign-off run, since the router's own extraction reads about 8% more wire
+# capacitance, so that run must have read the same final layout.
 $(VIEWS)/esm_views.sdc: constraints/esm_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS)/esm_views.sdc flow/views.tcl
-	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$(abspath $(BUILD)/final.spef) \
+$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef) \
+    $(VIEWS)/esm_views.sdc flow/views.tcl $(VIEW_SETTINGS)
+	spef=$(abspath $(SIGNOFF_SPEF))/$$(echo $* | tr a-z A-Z).spef; \
+	if [ ! $$spef -nt $(BUILD)/final.def ]; then echo "$$spef is older than the final layout"; exit 1; fi; \
+	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$$spef VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) \
 	  SDC=$(abspath $(VIEWS)/esm_views.sdc) OUT=$(abspath $@) $(PNR) flow/views.tcl
 
 $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt &: $(BUILD)/final.odb flow/views.tcl
@@ -136,7 +142,6 @@ scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
 # the project's own checks of the final layout and its views; the timed ones
 # read the parasitics of the last whole sign-off run
-SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
 OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty xprop
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -165,9 +170,9 @@ own-checks:
 	exit $$status
 
 # The whole sign-off of the final layout, then the project's own checks on
-# it; every check runs, and the target fails if any fails. RECORD=1 renews
-# runs/signoff.csv.
-signoff: $(FINAL) $(VIEW_FILES)
+# it, which write the views from its parasitics; every check runs, and the
+# target fails if any fails. RECORD=1 renews runs/signoff.csv.
+signoff: $(FINAL)
 	status=0; \
 	signoff run signoff/esm.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
