@@ -7,3 +7,5 @@ route_first,303c938,final,33.0,0,10.4,0,0,7671
 signoff_first,6600518,sign-off,37.2,0,9.1,0,0,7645
 signoff_second,77914cc,sign-off,29.4,0,2.2,0,0,7627
 signoff_third,303c938,sign-off,41.1,0,10.0,0,0,7671
+signoff_freeze1,433567a,sign-off,met (not kept),0,met (not kept),0,0,not kept
+signoff_freeze,fe1f7c1,sign-off,36.4,0,8.5,0,0,7658
