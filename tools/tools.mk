@@ -47,3 +47,6 @@ equiv: $(EQUIV_NETLIST)
 # simulation: called with -f FILE_LIST --top TOP
 SIM_EXE := poppy
 SIMULATE = $(SIM_EXE) sim
+
+# a run from a random start state of every flop of MODULE: SEED, MODULE
+RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --seed $(1)
