@@ -15,7 +15,7 @@ VIEW_FILES = $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt $(foreach corner,ss tt ff,$(
   $(VIEWS)/esm.v $(VIEWS)/esm.spef $(VIEWS)/esm.sdc
 SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
 
-.PHONY: synth floorplan place cts grt route final views signoff early check-floorplan picture scan-sim FORCE
+.PHONY: synth floorplan place cts grt route final views signoff early check-floorplan picture scan-sim row-bench FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -184,3 +184,10 @@ signoff: $(FINAL)
 # current of each M7 strap, from the last sign-off's drop analysis
 strap-current:
 	python3 scripts/strap_current.py build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv
+
+# the row of eight blocks from random power-up states, with the power-up reset
+row-bench:
+	for seed in 1 2 3; do \
+	  $(SIMULATE) -f rtl/esm.f -f tb/models.f tb/esm_row_tb.sv --top esm_row_tb \
+	    $(call RANDOM_START,$$seed,esm) || exit 1; \
+	done
