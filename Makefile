@@ -179,6 +179,7 @@ signoff: $(FINAL)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory row-bench || status=1; \
 	exit $$status
 
 # current of each M7 strap, from the last sign-off's drop analysis
