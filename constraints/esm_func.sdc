@@ -55,11 +55,14 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer's first stage has no hold requirement on rst_n
 set_false_path -hold -from [get_ports rst_n]
 
-# the handshake registers are held stable while the synchronized request is high
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The request and its address and data leave on one hclk edge, and the core
+# can take the data two clk edges after the first synchronizer stage samples
+# the request. One clk period keeps the data ahead of it.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # only the bound above matters on a crossing, not its hold
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# the response registers are held stable while the synchronized acknowledge is high
+# The acknowledge and the response leave on one clk edge, and the fabric
+# takes the response two hclk edges after the first stage samples it.
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # only the bound above matters on a crossing, not its hold
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

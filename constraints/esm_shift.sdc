@@ -57,6 +57,6 @@ set_false_path -hold -from [get_ports rst_n]
 
 # In shift every flop takes SI, so the data pins of the core-side handshake
 # registers capture nothing from the fabric; in func their crossing keeps its
-# bound of one hclk period.
+# bound of one clk period.
 set_false_path -hold -from [get_clocks hclk] \
   -to [get_pins {u_regs/u_req_sync/meta*/D u_regs/core_address*/D u_regs/core_wdata*/D u_regs/core_write*/D}]

@@ -17,9 +17,10 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # outline frozen with the RTL: 56% of the first full pass's cells, taps,
-# tree and repair (7,765 um2) and SRAMs (9,217 um2)
+# tree and repair (7,765 um2) and SRAMs (9,217 um2); the die is 1.5 times
+# as tall as wide
 export CORE_WIDTH ?= 142.2
-export CORE_ASPECT_RATIO = 1.5
+export DIE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 
 # floorplan

@@ -22,7 +22,12 @@ if {[llength [$block getRows]] == 0} {
   set_dont_use $::env(DONT_USE_CELLS)
   set margin $::env(CORE_MARGIN)
   set width [snap $::env(CORE_WIDTH) $::site_width]
-  set height [snap [expr {$width * $::env(CORE_ASPECT_RATIO)}] $::row_height]
+
+  # The die, which the abstract gives to integration, is DIE_ASPECT_RATIO
+  # times as tall as wide. The core takes the whole rows nearest to that.
+  set die_height [expr {($width + 2 * $margin) * $::env(DIE_ASPECT_RATIO)}]
+  set rows [expr {round(($die_height - 2 * $margin) / $::row_height)}]
+  set height [format %.3f [expr {$rows * $::row_height}]]
   set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
   set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
   return

@@ -38,22 +38,35 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # outline and utilization
-set aspect [expr {$core_height / $core_width}]
-if {abs($aspect - [dict get $settings CORE_ASPECT_RATIO]) > 0.01} {
-  fail [format "core is %.2f by %.2f um, height %.3f times the width" $core_width $core_height $aspect]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set ratio [dict get $settings DIE_ASPECT_RATIO]
+if {abs($die_height - $ratio * $die_width) > $row_height + 1e-6} {
+  fail [format "die is %.3f by %.3f um, %.3f um off %s times the width, more than a row" \
+    $die_width $die_height [expr {$die_height - $ratio * $die_width}] $ratio]
 }
 set used 0.0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER}} continue
+  if {[$master getType] in {CORE_SPACER}} {
+    incr fillers
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $die_width $die_height $core_width $core_height $utilization]
+
+# The plan's 56% holds for the routed layout, with its tree and repair
+# buffers. A placed one has neither, so its figure is only printed.
 set target 56.0
-if {abs($utilization - $target) > 4.0} {
-  fail [format "utilization %.1f%%, the plan's %.0f%% give or take 4" $utilization $target]
+if {$fillers == 0} {
+  puts "utilization not judged: no filler, so this is not the routed layout"
+} elseif {abs($utilization - $target) > 1.0} {
+  fail [format "utilization %.1f%%, the plan's %.0f%% give or take 1" $utilization $target]
 }
-puts [format "core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
 
 # macros: side, orientation, grid and halo
 proc macro {path} {
