@@ -413,9 +413,12 @@ Throughput
 ----------
 
 The Gram engine has L lanes (L = 4 in this design, 2 is the other legal
-value), so one pair-subband takes 16/L cycles. A pass over U users takes
-``U(U-1)/2 * 16 * 16/L`` cycles plus the pipeline's fill and the ranked
-records, 31,744 cycles plus about 200 at U = 32 and L = 4, as long as the
-result chain has idle cycles for the local records. A new pair starts only
+value), so one pair-subband takes 16/L cycles. Counted with AUTO set, from
+the cycle in which the last beat of the load that completes the set enters on
+the west edge to the cycle in which the last ranked record of the pass leaves
+on the east edge, a pass over U users takes ``U(U-1)/2 * 16 * 16/L`` cycles
+plus the pipeline's fill and the ranked records, 31,744 cycles plus about 200
+at U = 32 and L = 4, as long as the result chain has idle cycles for the local
+records. A new pair starts only
 when the record queue has room for every pair in flight, so a busy chain
 stalls the pass between pairs and never inside one.
