@@ -180,11 +180,22 @@ signoff: $(FINAL)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory row-bench || status=1; \
+	$(MAKE) --no-print-directory handshake-check || status=1; \
 	exit $$status
 
 # current of each M7 strap, from the last sign-off's drop analysis
 strap-current:
 	python3 scripts/strap_current.py build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv
+
+# the register handshake inside the RTL, checked in every run of the bench
+BENCH_RUNS = workload users2 users6 edges pass_conflicts auto_frames core_reset \
+  fabric_reset handshake_resets resets_together ahb_errors framing
+
+.PHONY: handshake-check
+handshake-check:
+	for run in $(BENCH_RUNS); do \
+	  $(SIMULATE) -f tb/bench.f +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=0.943 || exit 1; \
+	done
 
 # the row of eight blocks from random power-up states, with the power-up reset
 row-bench:
