@@ -34,7 +34,8 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl f
 $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) constraints/esm_flow.sdc
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
 $(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
-$(BUILD)/final.sum: $(BUILD)/routed.odb flow/config.mk
+$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk constraints/esm_flow.sdc
+$(BUILD)/final.sum: $(BUILD)/eco.odb flow/config.mk
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -75,11 +76,24 @@ $(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.sum
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 	$(call write_def,$(BUILD)/routed.odb,$(BUILD)/routed.def)
 
-# the final stage writes the DEF, the netlist and the SPEF, and the GDS is
-# the flow's KLayout merge of that DEF with the cells' layouts
+# Timing repair on the routed layout, where a check fails. It runs in the
+# stock flow's settings, and only the cells that it changes are placed and
+# their nets routed again.
+.PHONY: eco
+eco: $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt
+
+$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt &: $(BUILD)/eco.sum
+	ECO_INPUT=$(abspath $(BUILD)/routed.odb) ECO_ODB=$(abspath $(BUILD)/eco.odb) \
+	  ECO_DEF=$(abspath $(BUILD)/eco.def) ECO_REPORT=$(abspath $(BUILD)/eco.rpt) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+
+# The final stage starts from the ECO's database in place of the route's.
+# It writes the DEF, the netlist and the SPEF, and the GDS is the flow's
+# KLayout merge of that DEF with the cells' layouts.
 FINAL = $(foreach type,odb def v spef gds,$(BUILD)/final.$(type))
 
 $(FINAL) &: $(BUILD)/final.sum
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
 
