@@ -254,3 +254,24 @@ Threshold voltage
 Synthesis maps to LVT and RVT cells. SLVT cells are used only by swapping
 the cells of failing paths after placement, and at most 25% of the cells may
 be SLVT.
+
+Timing closure
+--------------
+
+The flow repairs setup and hold at SS and FF after the clock tree and again at
+global route, each to 10 ps of margin (``SETUP_SLACK_MARGIN`` and
+``HOLD_SLACK_MARGIN`` in flow/config.mk). SLVT is barred from every repair and
+enters only by its own swap after placement.
+
+After the detailed route, the ECO stage (``make eco``, flow/eco.tcl) times the
+routed layout on the router's own extraction, read for SS, TT and FF. Each
+repair runs only where its check fails at some corner (setup, hold, or a slew,
+capacitance or fanout limit), and then aims at the flow's margins. The routed
+layout can hold endpoints a few ps inside the hold margin, which sign-off
+passes, so these alone start no repair. The new, resized and moved cells are
+legalized while all other cells are locked, and only the nets on their pins are
+routed again. A layout that fails no check is passed on unchanged. The final
+stage starts from build/esm/eco.odb, and build/esm/eco.rpt lists every change
+with the figures before and after. Note that a hold repair also pads endpoints
+that already meet the margin, so a few failing endpoints can bring in over a
+thousand hold buffers, about 0.6% of the cell area.
