@@ -201,6 +201,27 @@ signoff: $(FINAL)
 strap-current:
 	python3 scripts/strap_current.py build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv
 
+# the drop with the chip's assumed M8 grid moved south by a quarter, a half
+# and three quarters of its pitch, on the final layout
+GRID_PHASES = 0.25 0.5 0.75
+GRID = $(BUILD)/grid
+
+.PHONY: grid-phases
+grid-phases: $(BUILD)/final.def
+	mkdir -p $(GRID)
+	for phase in $(GRID_PHASES); do \
+	  python3 scripts/m8_sources.py --def $< --phase $$phase --config signoff/esm.toml \
+	    --out $(GRID)/esm_$$phase.toml || exit 1; \
+	done
+	status=0; pids=; \
+	for phase in $(GRID_PHASES); do \
+	  signoff run $(GRID)/esm_$$phase.toml --only ir -j 4 --out $(GRID)/$$phase > $(GRID)/$$phase.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for phase in $(GRID_PHASES); do echo "phase $$phase:"; grep -E "drop|^(PASS|FAIL) +ir|SIGNOFF" $(GRID)/$$phase.log; done; \
+	exit $$status
+
 # the register handshake inside the RTL, checked in every run of the bench
 BENCH_RUNS = workload users2 users6 edges pass_conflicts auto_frames core_reset \
   fabric_reset handshake_resets resets_together ahb_errors framing

@@ -87,10 +87,24 @@ Clocks
 ``clk`` (943 ps) clocks the whole core, and ``hclk`` (2.5 ns) only the AHB-Lite
 slave and its side of the handshake. The two share no timing path in
 ``func``. The only crossings are the request, the acknowledge and the core
-reset status, each through a two-flop synchronizer, and the address, data and
-read-data registers, which are held stable while the synchronized request or
-acknowledge is high. The constraints bound each crossing by a maximum delay of
-one ``hclk`` period and remove its hold check.
+reset status, each through a two-flop synchronizer, and the request and
+response registers that travel with them. The constraints bound each crossing
+by a maximum delay with clock latency ignored and remove its hold check.
+
+The fabric loads ``req_address``, ``req_write`` and ``req_wdata`` on the
+``hclk`` edge that raises ``req`` and holds them until the next launch, which
+waits for the acknowledge to fall. The first synchronizer stage of the core
+can sample ``req`` at a ``clk`` edge just after that launch. The second stage
+follows one ``clk`` period later, and the core takes the data on the next
+edge, so the data has at least 2 x 943 = 1,886 ps, less setup and
+uncertainty. The bound from ``hclk`` to ``clk`` is one ``clk`` period
+(943 ps), which keeps half of that as margin.
+
+The core raises ``ack`` and loads ``rsp_rdata`` and ``rsp_error`` on one
+``clk`` edge and holds them until the next request arrives. The
+fabric samples ``ack`` through two ``hclk`` flops and takes the response on
+the edge after the second, at least 2 x 2,500 = 5,000 ps after the launch.
+The bound from ``clk`` to ``hclk`` is one ``hclk`` period (2,500 ps).
 
 Clock gates (the kit's ICG, behind ``esm_clock_gate``) enable the ingest
 capture, the Gram engine, the inversion and EESM pipelines, the ranked list

@@ -44,32 +44,34 @@ load_ff = 10.0
 
 # The chip's M8 straps are taken to come in VDD and VSS pairs 2.7 um apart,
 # a pair every 21.6 um (twice the pitch of the block's M7 straps), with the
-# northmost pair over the top row of SRAMs. The drop is judged with a
-# source wherever an M8 strap crosses an M7 strap of its net.
+# northmost VDD strap 4.32 um below the top of the core, over the top row of
+# SRAMs. The drop is judged with a source wherever an M8 strap crosses an M7
+# strap of its net. make grid-phases judges the other phases of the pitch.
 [power]
+# feed points of the assumed M8 grid at phase 0, written by scripts/m8_sources.py
 sources.VDD = [
-  ["M7", 3.944, 15.39], ["M7", 14.744, 15.39], ["M7", 25.544, 15.39], ["M7", 36.344, 15.39], ["M7", 47.144, 15.39], ["M7", 57.944, 15.39], ["M7", 68.744, 15.39], ["M7", 79.544, 15.39], ["M7", 90.344, 15.39], ["M7", 101.144, 15.39], ["M7", 111.944, 15.39], ["M7", 122.744, 15.39], ["M7", 133.544, 15.39],
-  ["M7", 3.944, 36.99], ["M7", 14.744, 36.99], ["M7", 25.544, 36.99], ["M7", 36.344, 36.99], ["M7", 47.144, 36.99], ["M7", 57.944, 36.99], ["M7", 68.744, 36.99], ["M7", 79.544, 36.99], ["M7", 90.344, 36.99], ["M7", 101.144, 36.99], ["M7", 111.944, 36.99], ["M7", 122.744, 36.99], ["M7", 133.544, 36.99],
-  ["M7", 3.944, 58.59], ["M7", 14.744, 58.59], ["M7", 25.544, 58.59], ["M7", 36.344, 58.59], ["M7", 47.144, 58.59], ["M7", 57.944, 58.59], ["M7", 68.744, 58.59], ["M7", 79.544, 58.59], ["M7", 90.344, 58.59], ["M7", 101.144, 58.59], ["M7", 111.944, 58.59], ["M7", 122.744, 58.59], ["M7", 133.544, 58.59],
-  ["M7", 3.944, 80.19], ["M7", 14.744, 80.19], ["M7", 25.544, 80.19], ["M7", 36.344, 80.19], ["M7", 47.144, 80.19], ["M7", 57.944, 80.19], ["M7", 68.744, 80.19], ["M7", 79.544, 80.19], ["M7", 90.344, 80.19], ["M7", 101.144, 80.19], ["M7", 111.944, 80.19], ["M7", 122.744, 80.19], ["M7", 133.544, 80.19],
-  ["M7", 3.944, 101.79], ["M7", 14.744, 101.79], ["M7", 25.544, 101.79], ["M7", 36.344, 101.79], ["M7", 47.144, 101.79], ["M7", 57.944, 101.79], ["M7", 68.744, 101.79], ["M7", 79.544, 101.79], ["M7", 90.344, 101.79], ["M7", 101.144, 101.79], ["M7", 111.944, 101.79], ["M7", 122.744, 101.79], ["M7", 133.544, 101.79],
-  ["M7", 3.944, 123.39], ["M7", 14.744, 123.39], ["M7", 25.544, 123.39], ["M7", 36.344, 123.39], ["M7", 47.144, 123.39], ["M7", 57.944, 123.39], ["M7", 68.744, 123.39], ["M7", 79.544, 123.39], ["M7", 90.344, 123.39], ["M7", 101.144, 123.39], ["M7", 111.944, 123.39], ["M7", 122.744, 123.39], ["M7", 133.544, 123.39],
-  ["M7", 3.944, 144.99], ["M7", 14.744, 144.99], ["M7", 25.544, 144.99], ["M7", 36.344, 144.99], ["M7", 47.144, 144.99], ["M7", 57.944, 144.99], ["M7", 68.744, 144.99], ["M7", 79.544, 144.99], ["M7", 90.344, 144.99], ["M7", 101.144, 144.99], ["M7", 111.944, 144.99], ["M7", 122.744, 144.99], ["M7", 133.544, 144.99],
-  ["M7", 3.944, 166.59], ["M7", 14.744, 166.59], ["M7", 25.544, 166.59], ["M7", 36.344, 166.59], ["M7", 47.144, 166.59], ["M7", 57.944, 166.59], ["M7", 68.744, 166.59], ["M7", 79.544, 166.59], ["M7", 90.344, 166.59], ["M7", 101.144, 166.59], ["M7", 111.944, 166.59], ["M7", 122.744, 166.59], ["M7", 133.544, 166.59],
-  ["M7", 3.944, 188.19], ["M7", 14.744, 188.19], ["M7", 25.544, 188.19], ["M7", 36.344, 188.19], ["M7", 47.144, 188.19], ["M7", 57.944, 188.19], ["M7", 68.744, 188.19], ["M7", 79.544, 188.19], ["M7", 90.344, 188.19], ["M7", 101.144, 188.19], ["M7", 111.944, 188.19], ["M7", 122.744, 188.19], ["M7", 133.544, 188.19],
-  ["M7", 3.944, 209.79], ["M7", 14.744, 209.79], ["M7", 25.544, 209.79], ["M7", 36.344, 209.79], ["M7", 47.144, 209.79], ["M7", 57.944, 209.79], ["M7", 68.744, 209.79], ["M7", 79.544, 209.79], ["M7", 90.344, 209.79], ["M7", 101.144, 209.79], ["M7", 111.944, 209.79], ["M7", 122.744, 209.79], ["M7", 133.544, 209.79],
+  ["M7", 3.944, 16.74], ["M7", 14.744, 16.74], ["M7", 25.544, 16.74], ["M7", 36.344, 16.74], ["M7", 47.144, 16.74], ["M7", 57.944, 16.74], ["M7", 68.744, 16.74], ["M7", 79.544, 16.74], ["M7", 90.344, 16.74], ["M7", 101.144, 16.74], ["M7", 111.944, 16.74], ["M7", 122.744, 16.74], ["M7", 133.544, 16.74],
+  ["M7", 3.944, 38.34], ["M7", 14.744, 38.34], ["M7", 25.544, 38.34], ["M7", 36.344, 38.34], ["M7", 47.144, 38.34], ["M7", 57.944, 38.34], ["M7", 68.744, 38.34], ["M7", 79.544, 38.34], ["M7", 90.344, 38.34], ["M7", 101.144, 38.34], ["M7", 111.944, 38.34], ["M7", 122.744, 38.34], ["M7", 133.544, 38.34],
+  ["M7", 3.944, 59.94], ["M7", 14.744, 59.94], ["M7", 25.544, 59.94], ["M7", 36.344, 59.94], ["M7", 47.144, 59.94], ["M7", 57.944, 59.94], ["M7", 68.744, 59.94], ["M7", 79.544, 59.94], ["M7", 90.344, 59.94], ["M7", 101.144, 59.94], ["M7", 111.944, 59.94], ["M7", 122.744, 59.94], ["M7", 133.544, 59.94],
+  ["M7", 3.944, 81.54], ["M7", 14.744, 81.54], ["M7", 25.544, 81.54], ["M7", 36.344, 81.54], ["M7", 47.144, 81.54], ["M7", 57.944, 81.54], ["M7", 68.744, 81.54], ["M7", 79.544, 81.54], ["M7", 90.344, 81.54], ["M7", 101.144, 81.54], ["M7", 111.944, 81.54], ["M7", 122.744, 81.54], ["M7", 133.544, 81.54],
+  ["M7", 3.944, 103.14], ["M7", 14.744, 103.14], ["M7", 25.544, 103.14], ["M7", 36.344, 103.14], ["M7", 47.144, 103.14], ["M7", 57.944, 103.14], ["M7", 68.744, 103.14], ["M7", 79.544, 103.14], ["M7", 90.344, 103.14], ["M7", 101.144, 103.14], ["M7", 111.944, 103.14], ["M7", 122.744, 103.14], ["M7", 133.544, 103.14],
+  ["M7", 3.944, 124.74], ["M7", 14.744, 124.74], ["M7", 25.544, 124.74], ["M7", 36.344, 124.74], ["M7", 47.144, 124.74], ["M7", 57.944, 124.74], ["M7", 68.744, 124.74], ["M7", 79.544, 124.74], ["M7", 90.344, 124.74], ["M7", 101.144, 124.74], ["M7", 111.944, 124.74], ["M7", 122.744, 124.74], ["M7", 133.544, 124.74],
+  ["M7", 3.944, 146.34], ["M7", 14.744, 146.34], ["M7", 25.544, 146.34], ["M7", 36.344, 146.34], ["M7", 47.144, 146.34], ["M7", 57.944, 146.34], ["M7", 68.744, 146.34], ["M7", 79.544, 146.34], ["M7", 90.344, 146.34], ["M7", 101.144, 146.34], ["M7", 111.944, 146.34], ["M7", 122.744, 146.34], ["M7", 133.544, 146.34],
+  ["M7", 3.944, 167.94], ["M7", 14.744, 167.94], ["M7", 25.544, 167.94], ["M7", 36.344, 167.94], ["M7", 47.144, 167.94], ["M7", 57.944, 167.94], ["M7", 68.744, 167.94], ["M7", 79.544, 167.94], ["M7", 90.344, 167.94], ["M7", 101.144, 167.94], ["M7", 111.944, 167.94], ["M7", 122.744, 167.94], ["M7", 133.544, 167.94],
+  ["M7", 3.944, 189.54], ["M7", 14.744, 189.54], ["M7", 25.544, 189.54], ["M7", 36.344, 189.54], ["M7", 47.144, 189.54], ["M7", 57.944, 189.54], ["M7", 68.744, 189.54], ["M7", 79.544, 189.54], ["M7", 90.344, 189.54], ["M7", 101.144, 189.54], ["M7", 111.944, 189.54], ["M7", 122.744, 189.54], ["M7", 133.544, 189.54],
+  ["M7", 3.944, 211.14], ["M7", 14.744, 211.14], ["M7", 25.544, 211.14], ["M7", 36.344, 211.14], ["M7", 47.144, 211.14], ["M7", 57.944, 211.14], ["M7", 68.744, 211.14], ["M7", 79.544, 211.14], ["M7", 90.344, 211.14], ["M7", 101.144, 211.14], ["M7", 111.944, 211.14], ["M7", 122.744, 211.14], ["M7", 133.544, 211.14],
 ]
 sources.VSS = [
-  ["M7", 3.080, 18.09], ["M7", 13.880, 18.09], ["M7", 24.680, 18.09], ["M7", 35.480, 18.09], ["M7", 46.280, 18.09], ["M7", 57.080, 18.09], ["M7", 67.880, 18.09], ["M7", 78.680, 18.09], ["M7", 89.480, 18.09], ["M7", 100.280, 18.09], ["M7", 111.080, 18.09], ["M7", 121.880, 18.09], ["M7", 132.680, 18.09],
-  ["M7", 3.080, 39.69], ["M7", 13.880, 39.69], ["M7", 24.680, 39.69], ["M7", 35.480, 39.69], ["M7", 46.280, 39.69], ["M7", 57.080, 39.69], ["M7", 67.880, 39.69], ["M7", 78.680, 39.69], ["M7", 89.480, 39.69], ["M7", 100.280, 39.69], ["M7", 111.080, 39.69], ["M7", 121.880, 39.69], ["M7", 132.680, 39.69],
-  ["M7", 3.080, 61.29], ["M7", 13.880, 61.29], ["M7", 24.680, 61.29], ["M7", 35.480, 61.29], ["M7", 46.280, 61.29], ["M7", 57.080, 61.29], ["M7", 67.880, 61.29], ["M7", 78.680, 61.29], ["M7", 89.480, 61.29], ["M7", 100.280, 61.29], ["M7", 111.080, 61.29], ["M7", 121.880, 61.29], ["M7", 132.680, 61.29],
-  ["M7", 3.080, 82.89], ["M7", 13.880, 82.89], ["M7", 24.680, 82.89], ["M7", 35.480, 82.89], ["M7", 46.280, 82.89], ["M7", 57.080, 82.89], ["M7", 67.880, 82.89], ["M7", 78.680, 82.89], ["M7", 89.480, 82.89], ["M7", 100.280, 82.89], ["M7", 111.080, 82.89], ["M7", 121.880, 82.89], ["M7", 132.680, 82.89],
-  ["M7", 3.080, 104.49], ["M7", 13.880, 104.49], ["M7", 24.680, 104.49], ["M7", 35.480, 104.49], ["M7", 46.280, 104.49], ["M7", 57.080, 104.49], ["M7", 67.880, 104.49], ["M7", 78.680, 104.49], ["M7", 89.480, 104.49], ["M7", 100.280, 104.49], ["M7", 111.080, 104.49], ["M7", 121.880, 104.49], ["M7", 132.680, 104.49],
-  ["M7", 3.080, 126.09], ["M7", 13.880, 126.09], ["M7", 24.680, 126.09], ["M7", 35.480, 126.09], ["M7", 46.280, 126.09], ["M7", 57.080, 126.09], ["M7", 67.880, 126.09], ["M7", 78.680, 126.09], ["M7", 89.480, 126.09], ["M7", 100.280, 126.09], ["M7", 111.080, 126.09], ["M7", 121.880, 126.09], ["M7", 132.680, 126.09],
-  ["M7", 3.080, 147.69], ["M7", 13.880, 147.69], ["M7", 24.680, 147.69], ["M7", 35.480, 147.69], ["M7", 46.280, 147.69], ["M7", 57.080, 147.69], ["M7", 67.880, 147.69], ["M7", 78.680, 147.69], ["M7", 89.480, 147.69], ["M7", 100.280, 147.69], ["M7", 111.080, 147.69], ["M7", 121.880, 147.69], ["M7", 132.680, 147.69],
-  ["M7", 3.080, 169.29], ["M7", 13.880, 169.29], ["M7", 24.680, 169.29], ["M7", 35.480, 169.29], ["M7", 46.280, 169.29], ["M7", 57.080, 169.29], ["M7", 67.880, 169.29], ["M7", 78.680, 169.29], ["M7", 89.480, 169.29], ["M7", 100.280, 169.29], ["M7", 111.080, 169.29], ["M7", 121.880, 169.29], ["M7", 132.680, 169.29],
-  ["M7", 3.080, 190.89], ["M7", 13.880, 190.89], ["M7", 24.680, 190.89], ["M7", 35.480, 190.89], ["M7", 46.280, 190.89], ["M7", 57.080, 190.89], ["M7", 67.880, 190.89], ["M7", 78.680, 190.89], ["M7", 89.480, 190.89], ["M7", 100.280, 190.89], ["M7", 111.080, 190.89], ["M7", 121.880, 190.89], ["M7", 132.680, 190.89],
-  ["M7", 3.080, 212.49], ["M7", 13.880, 212.49], ["M7", 24.680, 212.49], ["M7", 35.480, 212.49], ["M7", 46.280, 212.49], ["M7", 57.080, 212.49], ["M7", 67.880, 212.49], ["M7", 78.680, 212.49], ["M7", 89.480, 212.49], ["M7", 100.280, 212.49], ["M7", 111.080, 212.49], ["M7", 121.880, 212.49], ["M7", 132.680, 212.49],
+  ["M7", 3.080, 19.44], ["M7", 13.880, 19.44], ["M7", 24.680, 19.44], ["M7", 35.480, 19.44], ["M7", 46.280, 19.44], ["M7", 57.080, 19.44], ["M7", 67.880, 19.44], ["M7", 78.680, 19.44], ["M7", 89.480, 19.44], ["M7", 100.280, 19.44], ["M7", 111.080, 19.44], ["M7", 121.880, 19.44], ["M7", 132.680, 19.44],
+  ["M7", 3.080, 41.04], ["M7", 13.880, 41.04], ["M7", 24.680, 41.04], ["M7", 35.480, 41.04], ["M7", 46.280, 41.04], ["M7", 57.080, 41.04], ["M7", 67.880, 41.04], ["M7", 78.680, 41.04], ["M7", 89.480, 41.04], ["M7", 100.280, 41.04], ["M7", 111.080, 41.04], ["M7", 121.880, 41.04], ["M7", 132.680, 41.04],
+  ["M7", 3.080, 62.64], ["M7", 13.880, 62.64], ["M7", 24.680, 62.64], ["M7", 35.480, 62.64], ["M7", 46.280, 62.64], ["M7", 57.080, 62.64], ["M7", 67.880, 62.64], ["M7", 78.680, 62.64], ["M7", 89.480, 62.64], ["M7", 100.280, 62.64], ["M7", 111.080, 62.64], ["M7", 121.880, 62.64], ["M7", 132.680, 62.64],
+  ["M7", 3.080, 84.24], ["M7", 13.880, 84.24], ["M7", 24.680, 84.24], ["M7", 35.480, 84.24], ["M7", 46.280, 84.24], ["M7", 57.080, 84.24], ["M7", 67.880, 84.24], ["M7", 78.680, 84.24], ["M7", 89.480, 84.24], ["M7", 100.280, 84.24], ["M7", 111.080, 84.24], ["M7", 121.880, 84.24], ["M7", 132.680, 84.24],
+  ["M7", 3.080, 105.84], ["M7", 13.880, 105.84], ["M7", 24.680, 105.84], ["M7", 35.480, 105.84], ["M7", 46.280, 105.84], ["M7", 57.080, 105.84], ["M7", 67.880, 105.84], ["M7", 78.680, 105.84], ["M7", 89.480, 105.84], ["M7", 100.280, 105.84], ["M7", 111.080, 105.84], ["M7", 121.880, 105.84], ["M7", 132.680, 105.84],
+  ["M7", 3.080, 127.44], ["M7", 13.880, 127.44], ["M7", 24.680, 127.44], ["M7", 35.480, 127.44], ["M7", 46.280, 127.44], ["M7", 57.080, 127.44], ["M7", 67.880, 127.44], ["M7", 78.680, 127.44], ["M7", 89.480, 127.44], ["M7", 100.280, 127.44], ["M7", 111.080, 127.44], ["M7", 121.880, 127.44], ["M7", 132.680, 127.44],
+  ["M7", 3.080, 149.04], ["M7", 13.880, 149.04], ["M7", 24.680, 149.04], ["M7", 35.480, 149.04], ["M7", 46.280, 149.04], ["M7", 57.080, 149.04], ["M7", 67.880, 149.04], ["M7", 78.680, 149.04], ["M7", 89.480, 149.04], ["M7", 100.280, 149.04], ["M7", 111.080, 149.04], ["M7", 121.880, 149.04], ["M7", 132.680, 149.04],
+  ["M7", 3.080, 170.64], ["M7", 13.880, 170.64], ["M7", 24.680, 170.64], ["M7", 35.480, 170.64], ["M7", 46.280, 170.64], ["M7", 57.080, 170.64], ["M7", 67.880, 170.64], ["M7", 78.680, 170.64], ["M7", 89.480, 170.64], ["M7", 100.280, 170.64], ["M7", 111.080, 170.64], ["M7", 121.880, 170.64], ["M7", 132.680, 170.64],
+  ["M7", 3.080, 192.24], ["M7", 13.880, 192.24], ["M7", 24.680, 192.24], ["M7", 35.480, 192.24], ["M7", 46.280, 192.24], ["M7", 57.080, 192.24], ["M7", 67.880, 192.24], ["M7", 78.680, 192.24], ["M7", 89.480, 192.24], ["M7", 100.280, 192.24], ["M7", 111.080, 192.24], ["M7", 121.880, 192.24], ["M7", 132.680, 192.24],
+  ["M7", 3.080, 213.84], ["M7", 13.880, 213.84], ["M7", 24.680, 213.84], ["M7", 35.480, 213.84], ["M7", 46.280, 213.84], ["M7", 57.080, 213.84], ["M7", 67.880, 213.84], ["M7", 78.680, 213.84], ["M7", 89.480, 213.84], ["M7", 100.280, 213.84], ["M7", 111.080, 213.84], ["M7", 121.880, 213.84], ["M7", 132.680, 213.84],
 ]
 
 [[macro]]
