@@ -85,7 +85,7 @@ eco: $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt
 $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt &: $(BUILD)/eco.sum
 	ECO_INPUT=$(abspath $(BUILD)/routed.odb) ECO_ODB=$(abspath $(BUILD)/eco.odb) \
 	  ECO_DEF=$(abspath $(BUILD)/eco.def) ECO_REPORT=$(abspath $(BUILD)/eco.rpt) \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
 
 # The final stage starts from the ECO's database in place of the route's.
 # It writes the DEF, the netlist and the SPEF, and the GDS is the flow's

@@ -106,8 +106,10 @@ if {$failing} {
   if {$setup_fails} {
     repair_timing_helper -setup
   }
+  # ECO_HOLD_OPTIONS keeps hold repair to the ends that miss, where the
+  # router can tell them apart
   if {$hold_fails} {
-    repair_timing_helper -hold
+    repair_timing_helper -hold {*}[expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
   }
 
   set state_after [cell_state $block]
