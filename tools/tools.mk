@@ -50,3 +50,8 @@ SIMULATE = $(SIM_EXE) sim
 
 # a run from a random start state of every flop of MODULE: SEED, MODULE
 RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --seed $(1)
+
+# The router's hold repair pads every end within the margin once it starts.
+# In the ECO it stays with the ends that miss, so a miss of a few ends does
+# not reroute thousands of nets.
+ECO_HOLD_OPTIONS = -hold_missed_only
