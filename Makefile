@@ -143,9 +143,9 @@ check-floorplan: $(FLOORPLAN_DEF)
 PICTURE_DEF = $(BUILD)/placed.def
 
 picture: $(PICTURE_DEF)
-	DEF=$< PNG=$(basename $<)_full.png QT_QPA_PLATFORM=offscreen \
+	DEF=$< PNG=$(basename $<)_full.png BANDS=$(basename $<)_bands.mvg QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-	convert $(basename $<)_full.png -resize 520x -colors 16 $(basename $<).png
+	convert $(basename $<)_full.png -draw "$$(cat $(basename $<)_bands.mvg)" -resize 360x -colors 16 $(basename $<).png
 
 # shift through every chain of the placed netlist
 SCAN_NETLIST = $(BUILD)/placed.v

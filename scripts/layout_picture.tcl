@@ -1,5 +1,6 @@
-# openroad -exit scripts/layout_picture.tcl, with DEF and PNG set in the
-# environment; the views are the kit's.
+# openroad -exit scripts/layout_picture.tcl, with DEF, PNG and BANDS set in
+# the environment; the views are the kit's. BANDS gets the pin bands as
+# drawing commands in pixels.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,7 +12,71 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28} {
 }
 read_def $::env(DEF)
 
-save_image -width 900 \
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width 700
+set scale [expr {double($width) / [$die dx]}]
+
+# The image spans the die exactly, so a pin's place in pixels follows from
+# its place on the die. Each edge's pins form one band, drawn after as a bar,
+# stream pins in orange and the others in blue.
+foreach edge {west east south north} {
+  set low($edge) {}
+  set high($edge) {}
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } else {
+    set edge north
+  }
+  if {$edge in {west east}} {
+    lappend low($edge) [$box yMin]
+    lappend high($edge) [$box yMax]
+  } else {
+    lappend low($edge) [$box xMin]
+    lappend high($edge) [$box xMax]
+  }
+}
+set handle [open $::env(BANDS) w]
+foreach edge {west east south north} {
+  if {[llength $low($edge)] == 0} continue
+  set from [tcl::mathfunc::min {*}$low($edge)]
+  set to [tcl::mathfunc::max {*}$high($edge)]
+  switch $edge {
+    west {
+      set box [list 0 [expr {round(([$die yMax] - $to) * $scale)}] 11 [expr {round(([$die yMax] - $from) * $scale)}]]
+    }
+    east {
+      set box [list [expr {$width - 12}] [expr {round(([$die yMax] - $to) * $scale)}] [expr {$width - 1}] [expr {round(([$die yMax] - $from) * $scale)}]]
+    }
+    south {
+      set height [expr {round([$die dy] * $scale)}]
+      set box [list [expr {round($from * $scale)}] [expr {$height - 12}] [expr {round($to * $scale)}] [expr {$height - 1}]]
+    }
+    north {
+      set box [list [expr {round($from * $scale)}] 0 [expr {round($to * $scale)}] 11]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  set color [expr {$edge in {west east} ? "#ff9900" : "#33ccff"}]
+  puts $handle "fill $color rectangle $x0,$y0 $x1,$y1"
+}
+close $handle
+
+# floorplan only: macros, cells, blockages and the die, with no wires
+save_image -width $width \
+  -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+           [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Misc/Instances/names false} \
   $::env(PNG)
