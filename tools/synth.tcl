@@ -49,6 +49,11 @@ set read_args {}
 foreach dir $include_dirs { lappend read_args -include $dir }
 read_rtl -top esm {*}$read_args {*}$sources
 
+# KEEP_UNITS keeps the named units as modules of their own, to count their cells
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) ne ""} {
+  set_keep_hierarchy $::env(KEEP_UNITS)
+}
+
 # registers keep their names and stay, so that the RTL check can pair them
 set_register_policy keep
 set_keep_registers

@@ -55,3 +55,17 @@ RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --seed $(1)
 # In the ECO it stays with the ends that miss, so a miss of a few ends does
 # not reroute thousands of nets.
 ECO_HOLD_OPTIONS = -hold_missed_only
+
+# Cells of each unit, from a synthesis that keeps the units of the top as
+# modules of their own. It gives about 4% more cells than the flat one.
+UNITS = esm_stream_pass esm_chain_merge esm_ingest esm_vector_store esm_norm_store \
+  esm_mcs_store esm_sequencer esm_gram esm_inversion esm_eesm esm_ranker esm_ahb_slave \
+  esm_cfg_regs esm_reset_sync
+
+.PHONY: unit-cells
+unit-cells:
+	mkdir -p $(BUILD)/units
+	KEEP_UNITS="$(UNITS)" $(SYNTHESIZE) $(BUILD)/units/esm.v $(RTL_LIST) constraints/esm_flow.sdc \
+	  $(BUILD)/units/stages > $(BUILD)/units/synth.log 2>&1
+	awk '/^=== .* ===$$/ { module = $$2 } / cells$$/ && module != "" { print module, $$1; module = "" }' \
+	  $(BUILD)/units/synth.log | tee $(BUILD)/units/cells.txt
