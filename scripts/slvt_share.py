@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the standard cells of a placed or routed DEF.
+"""Share of SLVT cells among the logic cells of a placed or routed DEF. Fill,
+tap and decap cells are left out of both counts, since the router adds fill
+cells by the hundred thousand and they would dilute the share. Tie cells
+count as logic.
 
 Usage: scripts/slvt_share.py [DEF]   (default build/esm/final.def)
 """
@@ -41,37 +44,35 @@ def main():
         return 1
 
     counts = dict.fromkeys(FLAVORS.values(), 0)
-    physical = dict.fromkeys(FLAVORS.values(), 0)
+    physical = {}
     others = {}
     for master in masters:
         match = re.search(r"_ASAP7_75t_(L|R|SL|SRAM)$", master)
         if not match:
             others[master] = others.get(master, 0) + 1
             continue
-        flavor = FLAVORS[match.group(1)]
-        counts[flavor] += 1
-        if PHYSICAL.match(master):
-            physical[flavor] += 1
+        kind = PHYSICAL.match(master)
+        if kind:
+            physical[kind.group(1)] = physical.get(kind.group(1), 0) + 1
+            continue
+        counts[FLAVORS[match.group(1)]] += 1
 
     total = sum(counts.values())
-    print(f"note {path}: {total} standard cells, fill, tap and decap cells included; "
-          f"{sum(others.values())} other instances left out ({', '.join(sorted(others)) or 'none'})")
+    print(f"note {path}: {total} logic cells; left out {physical.get('FILLER', 0)} fill, "
+          f"{physical.get('TAPCELL', 0)} tap and {physical.get('DECAP', 0)} decap cells, "
+          f"and {sum(others.values())} other instances ({', '.join(sorted(others)) or 'none'})")
     if total == 0:
-        print("FAIL no standard cells")
+        print("FAIL no logic cells")
         print("FAIL")
         return 1
     for flavor, count in counts.items():
         if flavor != "SLVT" and (count or flavor != "SRAM-Vt"):
-            print(f"note {flavor}: {count} cells, {100.0 * count / total:.1f}%")
+            print(f"note {flavor}: {count} logic cells, {100.0 * count / total:.1f}%")
 
     share = 100.0 * counts["SLVT"] / total
     verdict = "ok" if share <= MAX_SHARE else "FAIL"
-    print(f"{verdict} SLVT: {counts['SLVT']} of {total} cells, {share:.1f}%, at most {MAX_SHARE:.0f}%")
-    logic = total - sum(physical.values())
-    logic_slvt = counts["SLVT"] - physical["SLVT"]
-    if logic:
-        print(f"note SLVT without fill, tap and decap: {logic_slvt} of {logic} cells, "
-              f"{100.0 * logic_slvt / logic:.1f}%")
+    print(f"{verdict} SLVT: {counts['SLVT']} of {total} logic cells (fill, tap and decap left out), "
+          f"{share:.1f}%, at most {MAX_SHARE:.0f}%")
     print("PASS" if verdict == "ok" else "FAIL")
     return 0 if verdict == "ok" else 1
 
