@@ -26,14 +26,15 @@ VIEW_SETTINGS = tools/view_settings.tcl
 # Equivalence of a netlist with the RTL: scan_en is held low, and the scan
 # outputs, which the RTL ties low, are taken off both sides. The checker
 # refuses inputs in its own folder and paths through links, so it runs in the
-# real build folder with the inputs one folder below.
+# real build folder with the inputs one folder below. The verdict line is not
+# echoed, so that its words show only when it holds.
 EQUIV_NETLIST = $(BUILD)/placed.v
 EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
   $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST)
+equiv: $(if $(AS_BUILT),,$(EQUIV_NETLIST))
 	set -e; dir=$$(realpath $(BUILD))/equiv; \
 	rm -rf $$dir; mkdir -p $$dir/in; \
 	$(SYNTH_EXE) ref --top esm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
@@ -42,7 +43,14 @@ equiv: $(EQUIV_NETLIST)
 	cp -r $(BUILD)/synth_stages $$dir/in/stages; \
 	cp tools/equiv.yaml $$dir/job.yaml; \
 	echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]" >> $$dir/job.yaml; \
-	cd $$dir && $(EQUIV_EXE) --config job.yaml
+	cd $$dir; status=0; $(EQUIV_EXE) --config job.yaml || status=$$?; echo $$status > exit_status
+	@status=$$(cat $(BUILD)/equiv/exit_status); \
+	case $$status in \
+	  0) echo "equiv: PASS, the netlist equals the RTL" ;; \
+	  1) echo "equiv: FAIL, the netlist differs from the RTL" ;; \
+	  *) echo "equiv: FAIL, no verdict (exit $$status)" ;; \
+	esac; \
+	exit $$status
 
 # simulation: called with -f FILE_LIST --top TOP
 SIM_EXE := poppy
