@@ -135,8 +135,12 @@ early: $(BUILD)/placed.def
 
 FLOORPLAN_DEF = $(BUILD)/placed.def
 
-check-floorplan: $(FLOORPLAN_DEF)
-	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+# A check remakes its inputs first. AS_BUILT=1 has it take them as they
+# stand, as in the copies of the project in which sign-off plants its faults,
+# where a remade input would undo the fault and a changed source would start
+# the flow.
+check-floorplan: $(if $(AS_BUILT),,$(FLOORPLAN_DEF))
+	DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
 # rendered large enough to show the cells, then reduced for the run record;
 # PICTURE_DEF=build/esm/final.def gives build/esm/final.png
@@ -150,8 +154,8 @@ picture: $(PICTURE_DEF)
 # shift through every chain of the placed netlist
 SCAN_NETLIST = $(BUILD)/placed.v
 
-scan-sim: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
-	python3 scripts/scan_shift_sim.py --netlist $< --chains $(BUILD)/scan_chains.txt \
+scan-sim: $(if $(AS_BUILT),,$(SCAN_NETLIST) $(BUILD)/scan_chains.txt)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt \
 	  --work $(BUILD)/scan_sim --simulator "$(SIMULATE)" --threads $(THREADS)
 
 # the project's own checks of the final layout and its views; the timed ones
@@ -160,20 +164,29 @@ OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty xprop
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-check-clock: $(BUILD)/final.def
-	DEF=$< SPEF_DIR=$(SIGNOFF_SPEF) openroad -no_init -no_splash -exit scripts/clock_tree.tcl
+check-clock: $(if $(AS_BUILT),,$(BUILD)/final.def) $(foreach corner,SS FF,$(SIGNOFF_SPEF)/$(corner).spef)
+	DEF=$(BUILD)/final.def SPEF_DIR=$(SIGNOFF_SPEF) $(PNR) scripts/clock_tree.tcl
 
-check-slvt: $(BUILD)/final.def
-	python3 scripts/slvt_share.py $<
+check-slvt: $(if $(AS_BUILT),,$(BUILD)/final.def)
+	python3 scripts/slvt_share.py $(BUILD)/final.def
 
-check-ports: $(VIEW_FILES)
+check-ports: $(if $(AS_BUILT),,$(VIEW_FILES))
 	python3 scripts/port_budget.py $(VIEWS)
 
-check-pins: $(VIEWS)/esm.lef $(BUILD)/final.def
-	python3 scripts/pin_match.py $^
+check-pins: $(if $(AS_BUILT),,$(VIEWS)/esm.lef $(BUILD)/final.def)
+	python3 scripts/pin_match.py $(VIEWS)/esm.lef $(BUILD)/final.def
 
-check-liberty: $(BUILD)/final.def $(VIEW_FILES)
-	DEF=$< SPEF_DIR=$(SIGNOFF_SPEF) VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/liberty_match.tcl
+check-liberty: $(if $(AS_BUILT),,$(BUILD)/final.def $(VIEW_FILES)) $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef)
+	DEF=$(BUILD)/final.def SPEF_DIR=$(SIGNOFF_SPEF) VIEWS=$(VIEWS) $(PNR) scripts/liberty_match.tcl
+
+# The copies in which sign-off plants its faults lack the folder of its own
+# run, so there the timed checks read the router's extraction for every
+# corner (SIGNOFF_SPEF=$(ROUTER_SPEF)).
+ROUTER_SPEF = $(BUILD)/router_parasitics
+
+$(ROUTER_SPEF)/%.spef:
+	mkdir -p $(@D)
+	ln -sf ../final.spef $@
 
 xprop:
 	SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
