@@ -128,3 +128,78 @@ reason = "rst_n may change at any time and reaches the core through two plain fl
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the hclk and clk segments of a scan chain"
+
+# faults for the project's own checks
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "make scan-sim AS_BUILT=1 SCAN_NETLIST=build/esm/final.v"
+says = "chains: 7 passed, 1 failed"
+release = true
+needs = ["build/esm/final.v"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/turn_macro.py"
+command = "make check-floorplan AS_BUILT=1 FLOORPLAN_DEF=build/esm/final.def"
+says = "u_mcs_store/u_sram is MX in the plan and R0 here"
+release = true
+needs = ["build/esm/final.def"]
+
+[[fault]]
+name = "clock_trunk_weakened"
+build = "python3 tests/faults/weaken_clock_trunk.py"
+command = "make check-clock AS_BUILT=1 SIGNOFF_SPEF=build/esm/router_parasitics"
+says = "FAIL func SS: insertion delay"
+release = true
+needs = ["build/esm/final.def", "build/esm/final.spef"]
+
+[[fault]]
+name = "slvt_past_limit"
+build = "python3 tests/faults/swap_to_slvt.py"
+command = "make check-slvt AS_BUILT=1"
+says = "FAIL SLVT: "
+release = true
+needs = ["build/esm/final.def"]
+
+[[fault]]
+name = "port_delay_past_budget"
+build = "python3 tests/faults/shift_liberty_arc.py build/esm/views/esm_ss.lib ing_out_valid rising_edge 600"
+command = "make check-ports AS_BUILT=1"
+says = "FAIL ss setup ing_out_valid -> ing_in_valid"
+release = true
+needs = ["build/esm/views/esm_*.lib"]
+
+[[fault]]
+name = "east_pin_moved"
+build = "python3 tests/faults/move_east_pin.py"
+command = "make check-pins AS_BUILT=1"
+says = "ing_out_data[5] is not the mirror of ing_in_data[5]"
+release = true
+needs = ["build/esm/final.def", "build/esm/views/esm.lef"]
+
+[[fault]]
+name = "liberty_arc_moved"
+build = "python3 tests/faults/shift_liberty_arc.py build/esm/views/esm_tt.lib 'ing_in_data[7]' setup_rising 25"
+command = "make check-liberty AS_BUILT=1 SIGNOFF_SPEF=build/esm/router_parasitics"
+says = "FAIL TT ing_in_data[7]: "
+release = true
+needs = ["build/esm/final.def", "build/esm/final.spef", "build/esm/views/esm_*.lib"]
+
+[[fault]]
+patch = "tests/faults/hreadyout_without_reset.patch"
+command = "make xprop"
+says = "FAIL hreadyout: X or Z"
+
+[[fault]]
+name = "gate_inverted"
+build = "python3 tests/faults/invert_gate.py"
+command = "make equiv AS_BUILT=1 EQUIV_NETLIST=build/esm/final.v"
+says = "the netlist differs from the RTL"
+release = true
+needs = ["build/esm/final.v", "build/esm/synth_stages/*"]
+
+[[fault]]
+patch = "tests/faults/short_power_up_reset.patch"
+command = "make row-bench"
+says = "at the east end after a 8-cycle reset"
