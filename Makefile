@@ -198,10 +198,11 @@ own-checks:
 
 # The whole sign-off of the final layout, then the project's own checks on
 # it, which write the views from its parasitics; every check runs, and the
-# target fails if any fails. RECORD=1 renews runs/signoff.csv.
+# target fails if any fails. RECORD=1 renews runs/signoff.csv, and RELEASE=1
+# applies the release bars, under which nothing may stay open.
 signoff: $(FINAL)
 	status=0; \
-	signoff run signoff/esm.toml $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/esm.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \

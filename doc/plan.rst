@@ -174,11 +174,20 @@ The RTL was frozen at commit 4e64ffb. The first full pass at a 141 um core
 (runs/signoff_first.rst) placed 7,765 um² of standard cells after scan, taps,
 the clock tree and repair, next to 9,217 um² of SRAMs. At 56% utilization
 that needs a core of 30,325 um², so the outline is frozen at a core width of
-142.2 um and 1.5 times that in height. On the site and row grid the core is
-142.18 by 213.03 um (30,289 um²), and with a 1.08 um margin the die is
-144.34 by 215.19 um (31,061 um²). The first sign-off at this outline read a
-utilization of 56.0%. Later RTL changes need a reason from a report, a review or a
-failing test.
+142.2 um, 142.182 um on the site grid. Later RTL changes need a reason from a
+report, a review or a failing test. The one since then holds the request
+registers of the register handshake until the acknowledge falls (Clocks
+above), and adds 11 flops.
+
+The die, which the abstract gives to integration, is 1.5 times as tall as
+wide. With a 1.08 um margin on every side it is 144.342 um wide, so its
+height should be 216.513 um. The core takes the whole number of rows nearest
+to 216.513 − 2.16 = 214.353 um, which is 794 rows of 0.27 um, 214.380 um.
+The die is then 144.342 by 216.540 um (31,256 um²), 0.027 um taller than 1.5
+times its width. The core of 30,481 um² is 0.6% larger than the 30,325 um²
+needed at 56%, so utilization comes to about 55.7%. The floorplan check holds
+the die's ratio within one row and the routed layout's utilization at 56%
+within one point.
 
 ::
 
@@ -240,19 +249,33 @@ delays of 0 need no hold delay on the stream inputs.
 Cells
 ~~~~~
 
-================================  ===============
-Unit                              Estimated cells
-================================  ===============
-Stream pass-through, chain merge  2,000
-Ingest capture and norm           4,000
-Gram engine, four lanes           14,000
-Inversion                         12,000
-EESM                              10,000
-Ranker and record queue           6,000
-AHB, handshake and registers      3,000
-Sequencer                         1,000
-Total                             52,000
-================================  ===============
+The plan estimated 52,000 cells. The synthesized counts below come from
+``make unit-cells``, which keeps each unit as a module of its own and so
+gives 43,424 cells, against 40,916 when the block is synthesized flat for the
+layout. The Gram engine and the ranker came out well below their estimates,
+and the pass-through stages at less than half. The corrected planned size is
+about 41,000 synthesized cells at four lanes, and the ceiling of the
+specification is twice that, 82,000.
+
+================================  =========  ===========
+Unit                              Estimated  Synthesized
+================================  =========  ===========
+Stream pass-through, chain merge  2,000      869
+Ingest capture and norm           4,000      4,200
+Gram engine, four lanes           14,000     9,498
+Inversion                         12,000     10,994
+EESM                              10,000     10,262
+Ranker and record queue           6,000      3,548
+AHB, handshake and registers      3,000      2,895
+Sequencer                         1,000      1,145
+Top level                         ...        13
+Total                             52,000     43,424
+================================  =========  ===========
+
+The vector store's read registers count with the Gram engine, the norm
+store with the ingest and the MCS store with the EESM unit. After scan,
+taps, the clock tree and repair the routed block holds about 46,000 cells
+before filler.
 
 The SRAM inputs need 50 ps of hold in their views at every corner. Without
 help that is some five delay cells an input, about 4,700 cells for 938
