@@ -177,7 +177,8 @@ check-pins: $(if $(AS_BUILT),,$(VIEWS)/esm.lef $(BUILD)/final.def)
 	python3 scripts/pin_match.py $(VIEWS)/esm.lef $(BUILD)/final.def
 
 check-liberty: $(if $(AS_BUILT),,$(BUILD)/final.def $(VIEW_FILES)) $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef)
-	DEF=$(BUILD)/final.def SPEF_DIR=$(SIGNOFF_SPEF) VIEWS=$(VIEWS) $(PNR) scripts/liberty_match.tcl
+	DEF=$(BUILD)/final.def SPEF_DIR=$(SIGNOFF_SPEF) VIEWS=$(VIEWS) VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) \
+	  $(PNR) scripts/liberty_match.tcl
 
 # The copies in which sign-off plants its faults lack the folder of its own
 # run, so there the timed checks read the router's extraction for every

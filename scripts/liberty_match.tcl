@@ -118,6 +118,10 @@ if {[info exists ::env(MATCH_ROLE)] && $::env(MATCH_ROLE) eq "layout"} {
   read_constraints $sdc
   set_propagated_clock [all_clocks]
   read_spef $spef_dir/$corner.spef
+  # the timing settings that the views were written with, if tools/ gives any
+  if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+    source $::env(VIEW_SETTINGS)
+  }
   measure
   puts "finished"
   exit

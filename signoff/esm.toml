@@ -203,3 +203,8 @@ needs = ["build/esm/final.v", "build/esm/synth_stages/*"]
 patch = "tests/faults/short_power_up_reset.patch"
 command = "make row-bench"
 says = "at the east end after a 8-cycle reset"
+
+[[fault]]
+patch = "tests/faults/handshake_data_moves.patch"
+command = "make handshake-check"
+says = "request data changed in a register handshake"
