@@ -216,9 +216,11 @@ signoff: $(FINAL)
 strap-current:
 	python3 scripts/strap_current.py build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv
 
-# the drop with the chip's assumed M8 grid moved south by a quarter, a half
-# and three quarters of its pitch, on the final layout
-GRID_PHASES = 0.25 0.5 0.75
+# The drop with the chip's assumed M8 grid moved south by a quarter, a half
+# and three quarters of its pitch, on the final layout. Past 0.80 the
+# northmost VDD strap leaves the top of the block, and past 0.92 the VSS one,
+# so the phases just short of those are the worst for the SRAMs at the top.
+GRID_PHASES = 0.25 0.5 0.75 0.79 0.92
 GRID = $(BUILD)/grid
 
 .PHONY: grid-phases
@@ -230,7 +232,7 @@ grid-phases: $(BUILD)/final.def
 	done
 	status=0; pids=; \
 	for phase in $(GRID_PHASES); do \
-	  signoff run $(GRID)/esm_$$phase.toml --only ir -j 4 --out $(GRID)/$$phase > $(GRID)/$$phase.log 2>&1 & \
+	  signoff run $(GRID)/esm_$$phase.toml --only ir -j 3 --out $(GRID)/$$phase > $(GRID)/$$phase.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
