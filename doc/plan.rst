@@ -225,7 +225,20 @@ Power grid
 The grid ends on M7, whose straps are the block's supply pins. The chip's M8
 and M9 grid feeds them from above. Straps cross the SRAMs and join their M4
 supply pins. The static drop is judged with sources where the chip's M8 straps
-are expected to cross the M7 straps, and the limit is 2% per rail. The
+are expected to cross the M7 straps, and the limit is 2% per rail.
+
+The chip's M8 straps are taken to come in VDD and VSS pairs every 21.6 um,
+but their phase against the block is the chip's choice. A load near the top
+edge is worst served when the nearest M8 strap of its net lies almost a full
+pitch to the south, so its current runs up to 21.6 um along M7, which is no
+wider than 0.544 um. The MCS SRAM at the top of the core draws about 5 mA
+(3.0 mW in its view and the 0.5 mW that the specification adds) from a
+14.6 um wide strip, and with M7 pairs every 10.8 um it read 3.07% of drop at
+three quarters of a pitch. M7 pairs therefore stand every 5.4 um east of
+x = 104 um, over the MCS SRAM and the east stack, and every 2.7 um over the
+MCS SRAM itself. ``make grid-phases`` judges the drop at a quarter, a half
+and three quarters of a pitch and at the two phases just before the
+northmost VDD or VSS strap leaves the top of the block. The
 sign-off power adds 3.0 mW for each 256x128 SRAM, 2.0 mW for the 256x64 and
 0.5 mW for the 64x28 to the power that the SRAM views give. The views already
 give about 3 mW each at full clock rate, so the analysis overestimates the
