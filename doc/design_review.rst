@@ -6,7 +6,8 @@ working concrete cases through it. Each row below is a fault that a case
 showed, the fix that the plan and the specification took, and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument
 (tb/README.rst). A second set of cases (S1 to S5) came from a later reading of
-the plan and is kept in the same form.
+the plan, and a third (S6 to S9) from a reading of the signed-off layout and
+its constraints. Both are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,33 @@ the plan and is kept in the same form.
      - A power-up minimum of 24 ``clk`` cycles of ``rst_n`` for the whole row
        with the west valids low.
      - row bench (eight blocks) from a random start
+   * - S6
+     - The fabric loaded the address of the next transfer on the first
+       ``hclk`` edge after it dropped ``req``, while the core's acknowledge
+       could still be high, and the crossing was bounded at one ``hclk``
+       period although the core takes the data two ``clk`` edges after the
+       first synchronizer stage samples ``req``.
+     - serious
+     - The request registers load only on the edge that raises ``req`` and
+       hold until the next launch. The bound from ``hclk`` to ``clk`` is one
+       ``clk`` period.
+     - ``make handshake-check`` (all twelve runs), sign-off crossings and
+       exceptions checks
+   * - S7
+     - The die, which the abstract gives to integration, was 1.491 times as
+       tall as wide, since only the core was held to 1.5.
+     - minor
+     - The core takes the rows that bring the die nearest 1.5 times its
+       width, and the floorplan check holds the die's ratio within one row.
+     - ``make check-floorplan``
+   * - S8
+     - The drop at the MCS SRAM rose to 3.07% with the chip's M8 grid three
+       quarters of a pitch south of the assumed position.
+     - serious
+     - Extra M7 pairs over the east quarter and the MCS SRAM.
+     - ``make grid-phases``
+   * - S9
+     - None of the project's own checks had been seen to fail.
+     - serious
+     - A fault for each, planted by the sign-off command at a release.
+     - sign-off faults check
