@@ -11,8 +11,9 @@ RTL = $(filter %.sv %.v %.svh,$(shell sed -e 's@//.*@@' $(RTL_LIST) 2>/dev/null)
 FLOORPLAN_TCL = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).lib) \
-  $(VIEWS)/esm.v $(VIEWS)/esm.spef $(VIEWS)/esm.sdc
+VIEW_FILES = $(foreach type,gds lef v def odb,$(VIEWS)/esm.$(type)) $(VIEWS)/esm_pins.txt \
+  $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).lib $(VIEWS)/esm_$(corner).spef) \
+  $(VIEWS)/esm_func.sdc $(VIEWS)/esm_shift.sdc $(VIEWS)/sdc_readback.log
 SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
 
 .PHONY: synth floorplan place cts grt route final views signoff early check-floorplan picture scan-sim row-bench FORCE
@@ -97,38 +98,55 @@ $(FINAL) &: $(BUILD)/final.sum
 	$(ORFS) do-finish do-gds
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
 
-# Hand-off views, each Liberty file in a session of its own. The views are
-# timed without set_driving_cell, which write_timing_model would count into
-# every arc of the clock port. They are timed on the parasitics of the
-# sign-off run, since the router's own extraction reads about 8% more wire
-# capacitance, so that run must have read the same final layout.
-$(VIEWS)/esm_views.sdc: constraints/esm_func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# Hand-off views. Each comes from the layout and the constraints that the
+# last sign-off run read, as the checksums in its report must show. The
+# Liberty views are timed on that run's extraction, which is handed over with
+# them, since the router's own extraction reads about 8% more wire
+# capacitance.
+SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+signed_off = python3 -c 'import hashlib, json, sys; \
+  read = json.load(open(sys.argv[1]))["inputs"]; \
+  stale = [name for name in sys.argv[2:] if read.get(name) != hashlib.sha256(open(name, "rb").read()).hexdigest()]; \
+  sys.exit(stale and ", ".join(stale) + ": not what the last sign-off run read" or None)' $(SIGNOFF_REPORT) $(1)
 
-$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef) \
-    $(VIEWS)/esm_views.sdc flow/views.tcl $(VIEW_SETTINGS)
-	spef=$(abspath $(SIGNOFF_SPEF))/$$(echo $* | tr a-z A-Z).spef; \
-	if [ ! $$spef -nt $(BUILD)/final.def ]; then echo "$$spef is older than the final layout"; exit 1; fi; \
-	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$$spef VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) \
-	  SDC=$(abspath $(VIEWS)/esm_views.sdc) OUT=$(abspath $@) $(PNR) flow/views.tcl
+$(VIEWS)/esm.gds $(VIEWS)/esm.def $(VIEWS)/esm.odb $(VIEWS)/esm.v: $(VIEWS)/esm.%: $(BUILD)/final.% $(SIGNOFF_REPORT)
+	$(call signed_off,$(BUILD)/final.def $(BUILD)/final.gds)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/esm_%.spef: $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef) $(SIGNOFF_REPORT)
+	$(call signed_off,$(BUILD)/final.def)
+	mkdir -p $(@D)
+	cp $(SIGNOFF_SPEF)/$$(echo $* | tr a-z A-Z).spef $@
+
+# Each Liberty view in a session of its own, timed without set_driving_cell,
+# which write_timing_model would count into every arc of the clock port.
+$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef constraints/esm_func.sdc flow/views.tcl $(VIEW_SETTINGS)
+	$(call signed_off,$(BUILD)/final.def constraints/esm_func.sdc)
+	sdc=$$(mktemp --suffix .sdc); grep -v '^set_driving_cell' constraints/esm_func.sdc > $$sdc; \
+	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$(abspath $(VIEWS)/esm_$*.spef) SDC=$$sdc \
+	  VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) OUT=$(abspath $@) $(PNR) flow/views.tcl; \
+	status=$$?; rm $$sdc; exit $$status
 
 $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt &: $(BUILD)/final.odb flow/views.tcl
 	mkdir -p $(VIEWS)
 	VIEW=abstract ODB=$(abspath $(BUILD)/final.odb) OUT=$(abspath $(VIEWS)/esm.lef) \
 	  PINS=$(abspath $(VIEWS)/esm_pins.txt) $(PNR) flow/views.tcl
 
-$(VIEWS)/esm.v: $(BUILD)/final.v
-	mkdir -p $(@D)
-	cp $< $@
+# The plain SDC of each mode is written by sign-off's own timer, since the
+# router picks other reference registers for the port delays (tools/README.rst).
+$(VIEWS)/esm_%.sdc: constraints/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) \
+    flow/views.tcl
+	$(call signed_off,$<)
+	VIEW=sdc DEF=$(abspath $(VIEWS)/esm.def) SDC=$(abspath $<) OUT=$(abspath $@) \
+	  SPEF="$(foreach corner,ss tt ff,$(abspath $(VIEWS)/esm_$(corner).spef))" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
 
-$(VIEWS)/esm.spef: $(BUILD)/final.spef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/esm.sdc: constraints/esm_func.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# both SDC files read back with the views alone, against the project's own
+$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc constraints/esm_$(mode).sdc) \
+    $(VIEWS)/esm.v $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) scripts/sdc_readback.tcl
+	VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/sdc_readback.tcl > $@.new 2>&1; \
+	status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 early: $(BUILD)/placed.def
 	signoff run signoff/esm.toml --early $(BUILD)/placed.def

@@ -1,9 +1,21 @@
-# make views runs this once for each corner (VIEW ss, tt or ff) and once with
-# VIEW abstract, with the files in ODB, SDC, SPEF, OUT, PINS and, where
-# given, VIEW_SETTINGS.
+# make views runs this once for each corner (VIEW ss, tt or ff), once with
+# VIEW abstract and once for each mode with VIEW sdc, with the files in ODB,
+# DEF, SDC, SPEF, OUT, PINS and, where given, VIEW_SETTINGS.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
 set macros {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
+
+proc read_cells {corner args} {
+  global lib_dir
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$args [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
+    }
+    read_liberty {*}$args [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+}
 
 if {$::env(VIEW) eq "abstract"} {
   read_db $::env(ODB)
@@ -39,16 +51,39 @@ if {$::env(VIEW) eq "abstract"} {
   exit
 }
 
+# The constraints of one mode as plain SDC. All three corners are loaded, so
+# that each port delay names the register nearest the mean clock arrival at
+# every corner at once. SPEF holds the SS, TT and FF files in that order.
+if {$::env(VIEW) eq "sdc"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  define_corners SS TT FF
+  foreach corner {SS TT FF} {
+    read_cells $corner -corner $corner
+    foreach macro $macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+  read_def $::env(DEF)
+  foreach corner {SS TT FF} spef $::env(SPEF) {
+    read_spef -corner $corner $spef
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $::env(OUT)
+  exit
+}
+
 # one corner's libraries; the SRAM views are typical only and serve every corner
 set corner [string toupper $::env(VIEW)]
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
+read_cells $corner
 foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
