@@ -10,25 +10,91 @@ connection and the reset at power-up.
 Views
 -----
 
-``make views`` writes the hand-off views into build/esm/views/:
+``make views`` collects the hand-off files of the block in build/esm/views/.
+They are taken from the layout and the constraints that the last sign-off
+run read, and the target stops if the checksums of build/esm/final.def,
+final.gds or a mode's constraints differ from those in that run's report
+(build/signoff/esm/report.json).
 
-=================  ======================================================
+=================  ============================================================
 File               Content
-=================  ======================================================
+=================  ============================================================
+esm.gds            layout, the final DEF merged with the layouts of the cells
+                   and SRAMs
 esm.lef            abstract: outline, pins, obstructions, M7 supply pins
+esm_pins.txt       the pin order by edge
 esm_ss.lib         timing at SS (0.63 V, 100 C)
 esm_tt.lib         timing at TT
 esm_ff.lib         timing at FF
-esm.v              the final netlist
-esm.spef           the final parasitics
-esm.sdc            the block's constraints in ``func``
-esm_pins.txt       the pin order by edge
-=================  ======================================================
+esm.v              the final netlist, with the clock tree and the scan chains
+esm.def            the final layout, as sign-off reads it
+esm.odb            the final database of the router, which only the router's
+                   own release reads (tools/README.rst); other tools take
+                   esm.def
+esm_ss.spef        parasitics for SS, from the sign-off extraction
+esm_tt.spef        parasitics for TT, from the sign-off extraction
+esm_ff.spef        parasitics for FF, from the sign-off extraction
+esm_func.sdc       constraints of the functional mode, in plain SDC
+esm_shift.sdc      constraints of scan shift, in plain SDC
+sdc_readback.log   the read-back of both SDC files against the project's own
+=================  ============================================================
 
-``make final`` writes the GDS (build/esm/final.gds) and the DEF. Each
-Liberty view is written in a session of its own with only that corner
-loaded, from constraints without a driving cell on the clocks. Timing that
+Each Liberty view is written in a session of its own with only that corner
+loaded, from constraints without a driving cell on the inputs. Timing that
 involves the SRAMs rests on their typical-only views and is an estimate.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are the extraction that the sign-off run made from the final
+DEF with OpenROAD's extractor and the platform's rules, and the Liberty views
+are timed on these same files. ASAP7 has a single set of extraction rules,
+so the three files hold the same values. The router's own extraction
+(build/esm/final.spef) reads about 8% more wire capacitance and is not handed
+over.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are the project's constraints (constraints/esm_func.sdc and
+esm_shift.sdc) as the timer holds them after reading them on the final layout,
+written back with ``write_sdc``. Times are in ps and loads in fF. The
+project's files take the reference of their port delays from a helper of the
+sign-off installation, which picks the register whose clock arrives nearest
+the mean of all registers of that clock. In the hand-off files that register
+is named (``set_input_delay ... -reference_pin``), so they read in any SDC
+timer without the helper. The register changes with every layout, and
+sdc_readback.log names the one of each clock and mode. The files are
+written with SS, TT and FF loaded together, so the named register is the one
+nearest the mean at all three corners. Sign-off times each corner alone,
+where the nearest register can be another one, so a port path can read up to
+about a picosecond apart from sign-off's figure at one corner. The clocks
+are propagated, since the netlist holds the clock tree.
+
+Every input, the clocks included, keeps the driving cell of the project's
+constraints, ``BUFx2_ASAP7_75t_R``. The files name it without a library, so
+each corner takes the cell from its own library, as sign-off does, and a
+session of any single corner reads them without a warning. Without the
+drivers the port paths would no longer match sign-off. The Liberty views
+leave the drivers out because ``write_timing_model`` would count the clock
+port's driver into every arc. When the block is timed at the top from its
+Liberty view or its netlist, the top's own drivers take the place of both.
+
+``make views`` reads both files back (scripts/sdc_readback.tcl). For each
+mode, OpenSTA reads esm.v, the kit's Liberty files of the three corners, the
+SDC file and the three SPEF files, as a receiving team would. OpenROAD reads
+esm.def with the project's own constraints and the same corners, as
+sign-off does. The worst setup and hold slack of every path group at every
+corner and the worst slack through every port must be equal to 0.001 ps, and
+every command of the SDC file must be an SDC command that the timer reads
+without a warning. The target fails otherwise.
+
+In shift, OpenSTA with the kit's sequential library as it stands passes no
+rising edge through a clock gate whose test enable is held high, so the
+registers behind the clock gates, which are most of them, have no active
+edge there. The read-back of esm_shift.sdc is therefore like for like on
+that reduced timing, and shift figures from such a session differ from
+sign-off's, which times those registers.
 
 Abutment
 --------
