@@ -199,13 +199,13 @@ check-liberty: $(if $(AS_BUILT),,$(BUILD)/final.def $(VIEW_FILES)) $(foreach cor
 	  $(PNR) scripts/liberty_match.tcl
 
 # The copies in which sign-off plants its faults lack the folder of its own
-# run, so there the timed checks read the router's extraction for every
-# corner (SIGNOFF_SPEF=$(ROUTER_SPEF)).
-ROUTER_SPEF = $(BUILD)/router_parasitics
+# run, so there the timed checks read the sign-off extraction that the views
+# carry (SIGNOFF_SPEF=$(VIEW_SPEF)).
+VIEW_SPEF = $(BUILD)/view_parasitics
 
-$(ROUTER_SPEF)/%.spef:
+$(VIEW_SPEF)/%.spef:
 	mkdir -p $(@D)
-	ln -sf ../final.spef $@
+	ln -sf ../views/esm_$$(echo $* | tr A-Z a-z).spef $@
 
 xprop:
 	SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
@@ -215,12 +215,16 @@ own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# The whole sign-off of the final layout, then the project's own checks on
-# it, which write the views from its parasitics; every check runs, and the
-# target fails if any fails. RECORD=1 renews runs/signoff.csv, and RELEASE=1
-# applies the release bars, under which nothing may stay open.
+# The sign-off command plants some of its faults in copies of the project
+# that must hold views of this layout. A first partial run extracts the final
+# layout and reads its GDS, the views are written from it, and then the whole
+# sign-off runs, followed by the project's own checks. Every check runs, and
+# the target fails if any fails. RECORD=1 renews runs/signoff.csv, and
+# RELEASE=1 applies the release bars, under which nothing may stay open.
 signoff: $(FINAL)
 	status=0; \
+	signoff run signoff/esm.toml --only parasitics,lvs || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/esm.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def || status=1; \

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The ESM block is a hard macro of 144.34 by 215.19 um that is placed eight
+The ESM block is a hard macro of 144.342 by 216.540 um that is placed eight
 times in a row, west to east, between the channel estimator and the uplink
 scheduler. This document gives what chip integration needs beyond the
 interface specification: the views, the abutment of the row, the supply

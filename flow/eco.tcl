@@ -132,7 +132,9 @@ if {$failing} {
 }
 
 if {[dict size $changes] == 0} {
+  # a copy keeps the date of the routed database, which make would take as stale
   file copy -force $::env(ECO_INPUT) $::env(ECO_ODB)
+  file mtime $::env(ECO_ODB) [clock seconds]
   if {!$failing} {
     write_def $::env(ECO_DEF)
   }

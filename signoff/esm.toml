@@ -149,10 +149,10 @@ needs = ["build/esm/final.def"]
 [[fault]]
 name = "clock_trunk_weakened"
 build = "python3 tests/faults/weaken_clock_trunk.py"
-command = "make check-clock AS_BUILT=1 SIGNOFF_SPEF=build/esm/router_parasitics"
+command = "make check-clock AS_BUILT=1 SIGNOFF_SPEF=build/esm/view_parasitics"
 says = "FAIL func SS: insertion delay"
 release = true
-needs = ["build/esm/final.def", "build/esm/final.spef"]
+needs = ["build/esm/final.def", "build/esm/views/esm_*.spef"]
 
 [[fault]]
 name = "slvt_past_limit"
@@ -181,10 +181,10 @@ needs = ["build/esm/final.def", "build/esm/views/esm.lef"]
 [[fault]]
 name = "liberty_arc_moved"
 build = "python3 tests/faults/shift_liberty_arc.py build/esm/views/esm_tt.lib 'ing_in_data[7]' setup_rising 25"
-command = "make check-liberty AS_BUILT=1 SIGNOFF_SPEF=build/esm/router_parasitics"
+command = "make check-liberty AS_BUILT=1 SIGNOFF_SPEF=build/esm/view_parasitics"
 says = "FAIL TT ing_in_data[7]: "
 release = true
-needs = ["build/esm/final.def", "build/esm/final.spef", "build/esm/views/esm_*.lib"]
+needs = ["build/esm/final.def", "build/esm/views/esm_*.spef", "build/esm/views/esm_*.lib"]
 
 [[fault]]
 patch = "tests/faults/hreadyout_without_reset.patch"
