@@ -219,8 +219,9 @@ own-checks:
 # that must hold views of this layout. A first partial run extracts the final
 # layout and reads its GDS, the views are written from it, and then the whole
 # sign-off runs, followed by the project's own checks. Every check runs, and
-# the target fails if any fails. RECORD=1 renews runs/signoff.csv, and
-# RELEASE=1 applies the release bars, under which nothing may stay open.
+# the target fails if any fails. RELEASE=1 applies the release bars, under
+# which nothing may stay open and the figures are compared with
+# runs/signoff.csv. RECORD=1 renews that file, in a run without RELEASE.
 signoff: $(FINAL)
 	status=0; \
 	signoff run signoff/esm.toml --only parasitics,lvs || status=1; \
