@@ -178,7 +178,7 @@ scan-sim: $(if $(AS_BUILT),,$(SCAN_NETLIST) $(BUILD)/scan_chains.txt)
 
 # the project's own checks of the final layout and its views; the timed ones
 # read the parasitics of the last whole sign-off run
-OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty xprop
+OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty check-sources xprop
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -206,6 +206,11 @@ VIEW_SPEF = $(BUILD)/view_parasitics
 $(VIEW_SPEF)/%.spef:
 	mkdir -p $(@D)
 	ln -sf ../views/esm_$$(echo $* | tr A-Z a-z).spef $@
+
+# the feed points of the drop analysis, one on each M7 strap under each
+# assumed M8 strap of its net
+check-sources: $(if $(AS_BUILT),,$(BUILD)/final.def)
+	python3 scripts/m8_sources.py --def $(BUILD)/final.def --check signoff/esm.toml
 
 xprop:
 	SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh

@@ -10,6 +10,8 @@ south. A feed point stands wherever an M8 strap crosses an M7 strap of its net.
       prints the [power] sources of that phase
   m8_sources.py --def build/esm/final.def --phase 0.25 --config signoff/esm.toml --out FILE
       writes a copy of the configuration with its sources replaced
+  m8_sources.py --def build/esm/final.def --check signoff/esm.toml
+      fails unless the configuration holds the sources of phase 0 for this DEF
 """
 
 import argparse
@@ -84,6 +86,7 @@ def main():
     parser.add_argument("--phase", type=float, default=0.0)
     parser.add_argument("--config")
     parser.add_argument("--out")
+    parser.add_argument("--check")
     args = parser.parse_args()
     try:
         straps, core_top = read_def(args.def_path)
@@ -91,12 +94,23 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
+    pattern = re.compile(r"^(# feed points of the assumed M8 grid.*\n)?sources\.VDD = \[.*?^\]\nsources\.VSS = \[.*?^\]\n",
+                         re.S | re.M)
+    if args.check:
+        blocks = [match.group(0) for match in pattern.finditer(open(args.check).read())]
+        if len(blocks) != 1:
+            print(f"FAIL {args.check} has no single sources block")
+            return 1
+        if blocks[0] != block:
+            print(f"FAIL {args.check}: the sources are not those of phase {args.phase:g} on the M7 straps of {args.def_path}")
+            return 1
+        points = block.count('["M7"')
+        print(f"ok {args.check}: {points} sources, phase {args.phase:g}, one on each M7 strap under each assumed M8 strap")
+        return 0
     if not args.config:
         sys.stdout.write(block)
         return 0
     text = open(args.config).read()
-    pattern = re.compile(r"^(# feed points of the assumed M8 grid.*\n)?sources\.VDD = \[.*?^\]\nsources\.VSS = \[.*?^\]\n",
-                         re.S | re.M)
     if len(pattern.findall(text)) != 1:
         print(f"FAIL {args.config} has no single sources block")
         return 1
