@@ -115,44 +115,59 @@ Supply
 ------
 
 The block's grid ends on M7, and its vertical M7 straps are its supply pins.
-The chip's M8 and M9 grid feeds them from above. The drop analysis of the
-block assumes M8 straps in VDD and VSS pairs 2.7 um apart, a pair every
-21.6 um (twice the M7 pitch), with the northmost pair over the top row of
-SRAMs, and a feed wherever an M8 strap crosses an M7 strap of its net. On
-that assumption the static drop inside the block stays within the 2% limit.
-With the northmost pair 1.9 um further south, which leaves the MCS SRAM
-between two VDD rows, the drop at that SRAM read 2.06%. The chip's M8 grid
-must therefore put a VDD strap across the MCS SRAM (die coordinates about
-110 to 124.6 um in x, 207.9 to 213.9 um in y). The drop of the chip's own
-M8 and M9 grid comes on top of the block's, and the two must be budgeted
-together.
+VDD and VSS straps of 0.544 um stand in pairs every 10.8 um across the core,
+every 5.4 um east of x = 104 um and every 2.7 um over the MCS SRAM (die x
+113.8 to 120.1 um). The chip's M8 and M9 grid feeds them from above, with a
+via wherever an M8 strap crosses an M7 strap of its net.
+
+The drop analysis of the block assumes M8 straps in VDD and VSS pairs 2.7 um
+apart, a pair every 21.6 um, with the northmost VDD strap 4.32 um below the
+top of the core (die y 211.14 um). The phase of that grid against the block
+is the chip's choice, so ``make grid-phases`` repeats the analysis with the
+pairs moved south by 0.25, 0.5, 0.75, 0.79 and 0.92 of their pitch. The last
+two are the worst for the SRAMs at the top edge, just before the northmost
+VDD or VSS strap leaves the block. The block holds 2% at every phase
+(runs/release_1_0.rst), so the chip's M8 grid may take any phase at that
+pitch. A coarser M8 pitch, or one without a strap of each net within 21.6 um
+of the top edge, must be judged again. The drop of the chip's own M8 and M9
+grid comes on top of the block's, and the two must be budgeted together.
 
 The current that each M7 strap passes down to the block, at the power of the
 sign-off workload (TT, 67.7 mW, including the SRAM power that the
-specification states), is given by ``make strap-current`` after a sign-off
-run. At the frozen outline it was:
+specification states) with the M8 grid at phase 0, is given by ``make
+strap-current`` after a sign-off run. In the release run (runs/release_1_0.rst)
+it was:
 
 =============  ==========  =============  ==========
 VDD strap x    Current     VSS strap x    Current
 =============  ==========  =============  ==========
-3.9 um         8.8 mA      3.1 um         8.0 mA
-14.7 um        8.2 mA      13.9 um        8.3 mA
-25.5 um        3.8 mA      24.7 um        4.1 mA
-36.3 um        5.0 mA      35.5 um        4.9 mA
-47.1 um        7.2 mA      46.3 um        7.1 mA
-57.9 um        4.5 mA      57.1 um        4.8 mA
-68.7 um        6.0 mA      67.9 um        5.7 mA
-79.5 um        8.0 mA      78.7 um        8.1 mA
-90.3 um        7.9 mA      89.5 um        7.7 mA
-101.1 um       8.0 mA      100.3 um       8.0 mA
-111.9 um       7.2 mA      111.1 um       7.7 mA
-122.7 um       7.5 mA      121.9 um       8.4 mA
-133.5 um       14.6 mA     132.7 um       14.0 mA
+3.8 um         9.0 mA      3.1 um         8.2 mA
+14.6 um        8.4 mA      13.9 um        8.6 mA
+25.5 um        5.2 mA      24.7 um        5.3 mA
+36.3 um        5.7 mA      35.5 um        5.6 mA
+47.1 um        7.3 mA      46.3 um        7.3 mA
+57.9 um        4.2 mA      57.1 um        4.5 mA
+68.7 um        5.5 mA      67.9 um        5.0 mA
+79.5 um        7.1 mA      78.6 um        7.3 mA
+90.3 um        6.7 mA      89.5 um        6.5 mA
+101.1 um       5.3 mA      100.3 um       5.4 mA
+106.5 um       3.3 mA      105.7 um       3.5 mA
+111.8 um       2.6 mA      111.1 um       2.6 mA
+114.6 um       2.5 mA      113.5 um       2.4 mA
+117.2 um       3.0 mA      116.5 um       2.9 mA
+120.0 um       2.0 mA      118.9 um       2.4 mA
+122.6 um       1.6 mA      121.9 um       1.8 mA
+125.4 um       1.5 mA      124.6 um       1.6 mA
+128.1 um       2.4 mA      127.3 um       2.4 mA
+130.8 um       3.3 mA      130.0 um       3.3 mA
+133.5 um       5.3 mA      132.7 um       4.8 mA
+138.9 um       4.8 mA      138.1 um       5.7 mA
 =============  ==========  =============  ==========
 
-The x coordinates are those of the die. The easternmost straps carry the
-most, because the east stack of SRAMs and the cells beside it draw from
-them alone.
+The x coordinates are those of the die, at the first via of each strap. The
+straps west of x = 104 um each feed about 10.8 um of logic and carry 4 to
+9 mA. East of it the closer straps share the current of the SRAMs and the
+cells beside them, and none carries more than 6 mA.
 
 Reset of the row
 ----------------

@@ -13,23 +13,23 @@ floorplan and the budgets.
 Units
 -----
 
-==================  ======================  ===========================================
-Unit                Module                  Function
-==================  ======================  ===========================================
-Stream pass-through ``esm_stream_pass``     two ingest stages, west to east, no reset
-Chain merge         ``esm_chain_merge``     two result stages, local records in idle cycles
-Ingest              ``esm_ingest``          loader, framing, LOADED flags, norms
-Vector store        ``esm_vector_store``    six 256x128 SRAMs in two banks of three
-Norm store          ``esm_norm_store``      one 256x64 SRAM, two norms a word
-MCS store           ``esm_mcs_store``       one 64x28 SRAM, two MCS tables
-Sequencer           ``esm_sequencer``       pass control, pair and subband order
-Gram engine         ``esm_gram``            L lanes of complex multiply-accumulate
-Inversion           ``esm_inversion``       binary32 post-MMSE SINR of both users
-EESM                ``esm_eesm``            exp sums, ln, thresholds, MCS selection
-Ranker              ``esm_ranker``          records, queue of 8, ranked list of 16
-AHB-Lite slave      ``esm_ahb_slave``       fabric side, ``hclk``
-Registers           ``esm_cfg_regs``        core side of the handshake, registers
-==================  ======================  ===========================================
+====================  ======================  ===========================================
+Unit                  Module                  Function
+====================  ======================  ===========================================
+Stream pass-through   ``esm_stream_pass``     two ingest stages, west to east, no reset
+Chain merge           ``esm_chain_merge``     two result stages, local records in idle cycles
+Ingest                ``esm_ingest``          loader, framing, LOADED flags, norms
+Vector store          ``esm_vector_store``    six 256x128 SRAMs in two banks of three
+Norm store            ``esm_norm_store``      one 256x64 SRAM, two norms a word
+MCS store             ``esm_mcs_store``       one 64x28 SRAM, two MCS tables
+Sequencer             ``esm_sequencer``       pass control, pair and subband order
+Gram engine           ``esm_gram``            L lanes of complex multiply-accumulate
+Inversion             ``esm_inversion``       binary32 post-MMSE SINR of both users
+EESM                  ``esm_eesm``            exp sums, ln, thresholds, MCS selection
+Ranker                ``esm_ranker``          records, queue of 8, ranked list of 16
+AHB-Lite slave        ``esm_ahb_slave``       fabric side, ``hclk``
+Registers             ``esm_cfg_regs``        core side of the handshake, registers
+====================  ======================  ===========================================
 
 The SRAMs, the clock gates and the synchronizers are instantiated only in
 their wrappers (``esm_sram_256x128``, ``esm_sram_256x64``,

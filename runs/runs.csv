@@ -9,3 +9,8 @@ signoff_second,77914cc,sign-off,29.4,0,2.2,0,0,7627
 signoff_third,303c938,sign-off,41.1,0,10.0,0,0,7671
 signoff_freeze1,433567a,sign-off,met (not kept),0,met (not kept),0,0,not kept
 signoff_freeze,fe1f7c1,sign-off,36.4,0,8.5,0,0,7658
+signoff_outline,04cc862,sign-off (release bars; old feed points; record not renewed),38.6,0,8.2,,0,7697.7
+eco_held_requests,9787c50,ECO on the route (router extraction),26.4,0,9.7,,0,
+grid_east,a302f4d,ECO on the route (router extraction),29.8,0,5.7,,0,
+signoff_record,edcd246,sign-off (record run),37.0,0,7.2,,0,7676.7
+release_1_0,1754d35,sign-off (release bars),37.0,0,7.2,,0,7676.7
