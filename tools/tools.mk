@@ -8,10 +8,12 @@ EQUIV_EXE := eqcheck
 # synthesis: NETLIST FILE_LIST SDC STAGES_DIR
 SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
 
-# the stock flow, with the router in place of OpenROAD
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
-  ESM_NETLIST=$(abspath $(BUILD)/synth.v) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# the stock flow, with the router in place of OpenROAD; ORFS_IN takes the
+# work folder and the netlist
+ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+  ESM_NETLIST=$(abspath $(2)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+ORFS = $(call ORFS_IN,$(ORFS_WORK),$(BUILD)/synth.v)
 
 # OpenROAD Tcl on the router; the database it writes is its own, so the
 # open tools get DEF
