@@ -1,6 +1,20 @@
 DESIGN = esm
 BUILD = build/$(DESIGN)
 RTL_LIST = rtl/esm.f
+BENCH_LIST = tb/bench.f
+SIGNOFF_NAME = $(DESIGN)
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+
+# the functional ECO on the release's layout, in a folder of its own
+ECO = counter_clear
+ECO_NAME = $(DESIGN)_$(ECO)
+ECO_BUILD = build/$(ECO_NAME)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCH = eco/$(ECO)/$(ECO).patch
+ECO_COPY = rtl tb model doc tests design.json
+ECO_RESULTS = $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) \
+  RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f
 THREADS = 8
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -14,7 +28,7 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach type,gds lef v def odb,$(VIEWS)/esm.$(type)) $(VIEWS)/esm_pins.txt \
   $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).lib $(VIEWS)/esm_$(corner).spef) \
   $(VIEWS)/esm_func.sdc $(VIEWS)/esm_shift.sdc $(VIEWS)/sdc_readback.log
-SIGNOFF_SPEF = build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF = build/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: synth floorplan place cts grt route final views signoff early check-floorplan picture scan-sim row-bench FORCE
 
@@ -30,14 +44,16 @@ views: $(VIEW_FILES)
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp holds their checksums and is rewritten only when these differ.
 $(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl constraints/esm_flow.sdc
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) constraints/esm_flow.sdc
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) constraints/esm_flow.sdc
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
 $(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
+endif
 $(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk constraints/esm_flow.sdc
 $(BUILD)/final.sum: $(BUILD)/eco.odb flow/config.mk
-$(BUILD)/%.sum: FORCE
+%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -45,6 +61,9 @@ $(BUILD)/%.sum: FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(SYNTHESIZE) $@ $(RTL_LIST) constraints/esm_flow.sdc $(BUILD)/synth_stages > $(BUILD)/synth.log 2>&1
 
+# the stages from floorplan to route; an ECO's folder starts from its own
+# routed layout
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.sum
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
@@ -76,6 +95,7 @@ $(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 	$(call write_def,$(BUILD)/routed.odb,$(BUILD)/routed.def)
+endif
 
 # Timing repair on the routed layout, where a check fails. It runs in the
 # stock flow's settings, and only the cells that it changes are placed and
@@ -103,7 +123,7 @@ $(FINAL) &: $(BUILD)/final.sum
 # Liberty views are timed on that run's extraction, which is handed over with
 # them, since the router's own extraction reads about 8% more wire
 # capacitance.
-SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 signed_off = python3 -c 'import hashlib, json, sys; \
   read = json.load(open(sys.argv[1]))["inputs"]; \
   stale = [name for name in sys.argv[2:] if read.get(name) != hashlib.sha256(open(name, "rb").read()).hexdigest()]; \
@@ -149,7 +169,7 @@ $(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc co
 	status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 early: $(BUILD)/placed.def
-	signoff run signoff/esm.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 FLOORPLAN_DEF = $(BUILD)/placed.def
 
@@ -210,10 +230,10 @@ $(VIEW_SPEF)/%.spef:
 # the feed points of the drop analysis, one on each M7 strap under each
 # assumed M8 strap of its net
 check-sources: $(if $(AS_BUILT),,$(BUILD)/final.def)
-	python3 scripts/m8_sources.py --def $(BUILD)/final.def --check signoff/esm.toml
+	python3 scripts/m8_sources.py --def $(BUILD)/final.def --check $(SIGNOFF_CONFIG)
 
 xprop:
-	SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
+	RTL_LIST=$(RTL_LIST) SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
 
 own-checks:
 	status=0; \
@@ -227,11 +247,20 @@ own-checks:
 # the target fails if any fails. RELEASE=1 applies the release bars, under
 # which nothing may stay open and the figures are compared with
 # runs/signoff.csv. RECORD=1 renews that file, in a run without RELEASE.
+# The release and its ECO are signed off in turn, each with its own
+# configuration, views and checks.
 signoff: $(FINAL)
 	status=0; \
-	signoff run signoff/esm.toml --only parasitics,lvs || status=1; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(ECO_MAKE) signoff-layout || status=1; \
+	exit $$status
+
+signoff-layout: $(FINAL)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,lvs || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/esm.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \
@@ -274,12 +303,82 @@ BENCH_RUNS = workload users2 users6 edges pass_conflicts auto_frames core_reset 
 .PHONY: handshake-check
 handshake-check:
 	for run in $(BENCH_RUNS); do \
-	  $(SIMULATE) -f tb/bench.f +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=0.943 || exit 1; \
+	  $(SIMULATE) -f $(BENCH_LIST) +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=0.943 || exit 1; \
 	done
 
 # the row of eight blocks from random power-up states, with the power-up reset
 row-bench:
 	for seed in 1 2 3; do \
-	  $(SIMULATE) -f rtl/esm.f -f tb/models.f tb/esm_row_tb.sv --top esm_row_tb \
+	  $(SIMULATE) -f $(RTL_LIST) -f tb/models.f tb/esm_row_tb.sv --top esm_row_tb \
 	    $(call RANDOM_START,$$seed,esm) || exit 1; \
 	done
+
+# Functional ECO on the signed-off layout of the release. The RTL, bench,
+# model and specification changes are one patch, applied to a copy of the
+# project in the ECO's folder, and the layout is edited where the patched
+# registers' cones changed. Within the ECO's folder the stages of the release
+# are reused from the timing ECO on.
+
+.PHONY: eco-patch eco-synth eco-layout eco-final eco-views eco-signoff eco-paths
+
+eco-patch: $(ECO_BUILD)/rtl.f
+eco-synth: $(ECO_BUILD)/synth.v
+eco-layout: $(ECO_BUILD)/routed.odb
+eco-final: $(ECO_BUILD)/routed.odb
+	$(ECO_MAKE) final
+eco-views: eco-final
+	$(ECO_MAKE) views
+eco-signoff: eco-final
+	$(ECO_MAKE) signoff-layout
+
+# the worst paths through the ECO's cells, on the last sign-off's extraction
+eco-paths:
+	for corner in SS FF; do \
+	  DEF=$(ECO_BUILD)/final.def SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics CORNER=$$corner PREFIX=eco_ \
+	    $(PNR) scripts/eco_paths.tcl || exit 1; \
+	done
+
+# within the ECO's folder the release's rules serve
+ifneq ($(BUILD),$(ECO_BUILD))
+
+$(ECO_BUILD)/patch.sum: $(ECO_PATCH) $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+$(ECO_BUILD)/cones.sum: $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(RTL_LIST) $(RTL) scripts/eco_cones.py
+$(ECO_BUILD)/layout.sum: $(ECO_BUILD)/cones.tcl $(BUILD)/final.odb eco/$(ECO)/eco.tcl flow/config.mk
+
+# the patch must apply as it stands, with no offset or fuzz
+$(ECO_BUILD)/rtl.f $(ECO_BUILD)/bench.f $(ECO_BUILD)/design.json &: $(ECO_BUILD)/patch.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	if ! patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
+	    < $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1 || grep -qiE 'offset|fuzz' $(ECO_BUILD)/patch.log; then \
+	  cat $(ECO_BUILD)/patch.log; echo "FAIL $(ECO_PATCH) does not apply cleanly"; exit 1; \
+	fi
+	cat $(ECO_BUILD)/patch.log
+	sed 's@^rtl/@$(ECO_SRC)/rtl/@' $(ECO_SRC)/rtl/esm.f > $(ECO_BUILD)/rtl.f
+	printf '%s\n' "-f $(ECO_BUILD)/rtl.f" "-f tb/models.f" "$(ECO_SRC)/tb/esm_tb.sv" > $(ECO_BUILD)/bench.f
+	python3 scripts/eco_design.py $(ECO_SRC) > $(ECO_BUILD)/design.json
+
+# the release's synthesis, on the patched RTL
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.f FORCE
+	$(ECO_MAKE) synth
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sum
+	python3 scripts/eco_cones.py --old-rtl $(RTL_LIST) --new-rtl $(ECO_SRC)/rtl/esm.f \
+	  --models "$$(sed -e 's@//.*@@' tb/models.f | tr '\n' ' ')" \
+	  --old-netlist $(BUILD)/synth.v --netlist $(ECO_BUILD)/synth.v \
+	  --work $(ECO_BUILD)/cones --out $@
+
+# The ECO's layout stands where the route of the flow would leave it, so the
+# timing ECO and the final stage run on it as on the release's. The chains
+# are those of the release, since the ECO adds no register.
+$(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.def $(ECO_BUILD)/$(ECO).rpt &: $(ECO_BUILD)/layout.sum
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+	ECO_START=$(abspath $(BUILD)/final.odb) ECO_CONES=$(abspath $(ECO_BUILD)/cones.tcl) \
+	  ECO_ODB=$(abspath $(ECO_BUILD)/routed.odb) ECO_DEF=$(abspath $(ECO_BUILD)/routed.def) \
+	  ECO_REPORT=$(abspath $(ECO_BUILD)/$(ECO).rpt) \
+	  $(call ORFS_IN,$(ECO_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/$(ECO)/eco.tcl) RUN_LOG_NAME_STEM=$(ECO)
+
+endif
