@@ -256,11 +256,15 @@ signoff: $(FINAL)
 	$(ECO_MAKE) signoff-layout || status=1; \
 	exit $$status
 
+# The sign-off command runs without make's variables, which would otherwise
+# reach the make commands of its faults.
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
+
 signoff-layout: $(FINAL)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only parasitics,lvs || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only parasitics,lvs || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v || status=1; \
@@ -350,7 +354,7 @@ $(ECO_BUILD)/rtl.f $(ECO_BUILD)/bench.f $(ECO_BUILD)/design.json &: $(ECO_BUILD)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPY) $(ECO_SRC)/
-	if ! patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
+	@if ! patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
 	    < $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1 || grep -qiE 'offset|fuzz' $(ECO_BUILD)/patch.log; then \
 	  cat $(ECO_BUILD)/patch.log; echo "FAIL $(ECO_PATCH) does not apply cleanly"; exit 1; \
 	fi
