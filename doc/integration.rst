@@ -84,17 +84,78 @@ Liberty view or its netlist, the top's own drivers take the place of both.
 mode, OpenSTA reads esm.v, the kit's Liberty files of the three corners, the
 SDC file and the three SPEF files, as a receiving team would. OpenROAD reads
 esm.def with the project's own constraints and the same corners, as
-sign-off does. The worst setup and hold slack of every path group at every
-corner and the worst slack through every port must be equal to 0.001 ps, and
-every command of the SDC file must be an SDC command that the timer reads
-without a warning. The target fails otherwise.
+sign-off does, with the clock gates' falling-only arc made unconditional in
+run-time copies of the kit's sequential libraries (below). The worst setup
+and hold slack of every path group at every corner and the worst slack
+through every port must be equal to 0.001 ps, every register must see a
+clock at each of its active edges in both sessions, and every command of the
+SDC file must be an SDC command that the timer reads without a warning. The
+target fails otherwise.
 
-In shift, OpenSTA with the kit's sequential library as it stands passes no
-rising edge through a clock gate whose test enable is held high, so the
-registers behind the clock gates, which are most of them, have no active
-edge there. The read-back of esm_shift.sdc is therefore like for like on
-that reduced timing, and shift figures from such a session differ from
-sign-off's, which times those registers.
+Clock gates in shift
+~~~~~~~~~~~~~~~~~~~~
+
+The block has 9,804 registers, counting the lockup latch and the eight SRAMs,
+and 8,887 of the flops are clocked through its 60 clock gates
+(``ICGx2_ASAP7_75t_L``). The test enable ``SE`` of every gate is the OR of
+``scan_en`` and ``test_mode``, so in shift the case values on these ports
+reach all 60 gates as a constant 1. The kit's Liberty view gives the ``CLK``
+to ``GCLK`` arc of the gate in three timing groups: two falling-only groups
+(``combinational_fall``) with the conditions ``(ENA) + (!ENA * SE)`` and
+``(!ENA * !SE)``, and one group without a condition, which alone holds the
+rising delay. OpenSTA disables the group without a condition once another
+group between the same pins has a condition that is constant 1. With ``SE`` at
+1 that is the case, and no rising edge passes the gate. ``report_edges`` shows
+it on any gate in shift:
+
+.. code-block:: text
+
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 19.71:22.03
+     v -> v 19.31:21.37
+   CLK -> GCLK combinational
+     Disabled by constant
+     Condition: !ENA*!SE
+     v -> v 19.50:21.58
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 19.31:21.37
+
+In func ``SE`` is 0 and ``ENA`` is not constant, so no condition is 1 and
+every register is clocked. The cause lies in the gate's view and the timer,
+not in the constraints. ``set_sense -type clock`` does not restore the arc,
+and a generated clock on ``GCLK`` starts without the insertion delay up to
+the gate.
+
+esm_shift.sdc therefore holds the ports as the project's constraints do and
+states the ``SE`` pin of every gate as rising (``set_case_analysis rising``).
+The timer then cannot evaluate the conditions and keeps all three groups, so
+the gated registers are clocked with the rising delay of the kit's own table.
+No arc leads from ``SE`` to an output of the gate, and the setup and hold
+tables of ``ENA`` for ``SE`` low equal its unconditional ones. The only other
+change is that the falling edge behind a gate may come a fraction of a
+picosecond later, from the group for ``SE`` low, and no register of the block
+acts on that edge. OpenSTA warns once for each of these pins (Warning 1521,
+propagated logic value 1 differs from constraint value). The statement is
+written only where a mode holds the gates open, so esm_func.sdc has none. It
+is made before the project's constraints are read, so that the reference
+register of the port delays is chosen from all registers, as in sign-off.
+
+The number of registers that see a clock at their active edges, with esm.v,
+the kit's Liberty files and the SDC file:
+
+=====  ====================  ==============
+Mode   Files of release 1.0  Current files
+=====  ====================  ==============
+func   9,804                 9,804
+shift  917                   9,804
+=====  ====================  ==============
+
+The shift file of release 1.0 also counted the ``clk`` port delays from a
+register chosen among those 917. With it the worst shift hold slack read
+22.669 ps at SS and 5.336 ps at FF, where the project's constraints give
+19.959 and 6.623 ps, as the current file does.
 
 Abutment
 --------

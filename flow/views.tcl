@@ -74,10 +74,59 @@ if {$::env(VIEW) eq "sdc"} {
     read_spef -corner $corner $spef
   }
 
+  # The kit's clock gates give the rising CLK to GCLK delay only in their
+  # unconditional arc, beside a falling-only arc conditioned on ENA + !ENA*SE.
+  # OpenSTA drops the unconditional arc once that condition is constant 1, so
+  # a gate whose SE the mode holds high passes no rising edge. Such test pins
+  # are stated as rising before the constraints are read, so that the gated
+  # registers are clocked when the port delays pick their reference register.
+  # The case values of the mode come first, to find those gates.
+  set handle [open $::env(SDC)]
+  set command ""
+  foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {[string index $line end] eq "\\" || ![info complete $command]} continue
+    if {[string match "set_case_analysis *" [string trim $command]]} {
+      eval $command
+    }
+    set command ""
+  }
+  close $handle
+
+  # gates held open by those case values
+  set held {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held $pin
+    }
+  }
+  if {[llength $held]} {
+    set_case_analysis rising $held
+  }
+
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $::env(OUT)
+
+  if {[llength $held]} {
+    set handle [open $::env(OUT)]
+    set text [read $handle]
+    close $handle
+    set reason "# The test enables of the clock gates are held high through test_mode and\n"
+    append reason "# scan_en. They are stated as rising on the gates themselves, because the\n"
+    append reason "# gates' Liberty gives the rising CLK to GCLK delay only in a default arc\n"
+    append reason "# that OpenSTA drops when SE is the constant 1. Expect Warning 1521 for\n"
+    append reason "# each of these pins.\n"
+    set at [string first "\nset_case_analysis rising" $text]
+    if {$at < 0} {
+      puts "views: write_sdc left out the test pins of the clock gates"
+      exit 1
+    }
+    set handle [open $::env(OUT) w]
+    puts -nonewline $handle "[string range $text 0 $at]$reason[string range $text $at+1 end]"
+    close $handle
+  }
   exit
 }
 

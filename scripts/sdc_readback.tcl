@@ -24,7 +24,33 @@ set sdc_commands {
   set_wire_load_selection_group list
 }
 
-proc read_libraries {} {
+# The kit's clock gates carry the rising CLK to GCLK delay only in their
+# unconditional arc, beside a falling-only arc conditioned on ENA + !ENA*SE.
+# OpenSTA drops the unconditional arc when that condition is constant 1, so a
+# gate held open by its test enable passes no rising edge. Sign-off times the
+# registers behind such gates, so the project's session reads copies in which
+# that arc has no condition, kept in a folder of its own until it exits.
+proc mended_liberty {file} {
+  global mended
+  if {![info exists mended]} {
+    set mended [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] esm_readback_[pid]]
+    file mkdir $mended
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {[string match "*cell (ICG*" $text] && !$count} {
+    puts [list readback fault "[file tail $file]: no conditional clock gate arc to mend"]
+  }
+  set copy [file join $mended [file tail $file]]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
+}
+
+proc read_libraries {{mend 0}} {
   global platform corners macros
   define_corners {*}$corners
   foreach corner $corners {
@@ -32,7 +58,11 @@ proc read_libraries {} {
       foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                      OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                      SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        set file $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        if {$mend && [string match SEQ_* $group]} {
+          set file [mended_liberty $file]
+        }
+        read_liberty -corner $corner $file
       }
     }
     foreach macro $macros {
@@ -45,6 +75,61 @@ proc read_parasitics {} {
   global views corners
   foreach corner $corners {
     read_spef -corner $corner $views/esm_[string tolower $corner].spef
+  }
+}
+
+# The edges at which a register's checks and outputs are timed: those of the
+# setup and clock-to-output arcs from its clock pin.
+proc active_edges {pin} {
+  global active
+  set cell [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0]
+  set port [get_property $pin lib_pin_name]
+  set key "[get_name $cell] $port"
+  if {![info exists active($key)]} {
+    set edges {}
+    foreach set [$cell timing_arc_sets] {
+      if {[get_name [$set from]] ne $port || [$set role] ni {setup {Reg Clk to Q} {Latch En to Q}}} continue
+      foreach arc [$set timing_arcs] {
+        lappend edges [$arc from_edge_name]
+      }
+    }
+    set active($key) [lsort -unique $edges]
+  }
+  return $active($key)
+}
+
+proc clock_arrives {pin edge} {
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  set found 0
+  while {!$found && [$paths has_next]} {
+    set found [string match "*(clock *" [[$paths next] tag]]
+  }
+  $paths finish
+  return $found
+}
+
+# every register whose clock pin sees no clock at one of its active edges
+proc count_registers {} {
+  sta::worst_slack_cmd max
+  set total 0
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    incr total
+    set edges [active_edges $pin]
+    if {![llength $edges]} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    foreach edge $edges {
+      if {![clock_arrives $pin $edge]} {
+        lappend unclocked [get_full_name $pin]
+        break
+      }
+    }
+  }
+  puts [list readback registers $total [expr {$total - [llength $unclocked]}]]
+  foreach pin [lrange [lsort $unclocked] 0 4] {
+    puts [list readback unclocked $pin]
   }
 }
 
@@ -83,7 +168,7 @@ if {[info exists ::env(READBACK_ROLE)] && $::env(READBACK_ROLE) eq "project"} {
   foreach macro $macros {
     read_lef $platform/lef/$macro.lef
   }
-  read_libraries
+  read_libraries 1
   read_def $views/esm.def
   read_parasitics
   set ::clock_tree_built 1
@@ -92,6 +177,8 @@ if {[info exists ::env(READBACK_ROLE)] && $::env(READBACK_ROLE) eq "project"} {
   # the port loads set after the parasitics count only once these are read again
   read_parasitics
   measure
+  count_registers
+  file delete -force $mended
   puts finished
   exit
 }
@@ -115,6 +202,7 @@ if {[info exists ::env(READBACK_ROLE)] && $::env(READBACK_ROLE) eq "handoff"} {
   }
   read_parasitics
   measure
+  count_registers
   puts finished
   exit
 }
@@ -215,16 +303,31 @@ while {$running} {
 
 foreach mode $started {
   set result {}
+  set registers {}
+  set unclocked {}
   foreach role {project handoff} {
     set found 0
     foreach line [split $output($role,$mode) \n] {
       if {[string match "readback *" $line]} {
         lassign $line - kind key value
-        if {$kind eq "message"} {
-          puts "FAIL $mode: esm_$mode.sdc read with a message: $key"
-          set failed 1
-        } else {
-          dict set result $key $role $value
+        switch $kind {
+          message {
+            puts "FAIL $mode: esm_$mode.sdc read with a message: $key"
+            set failed 1
+          }
+          fault {
+            puts "FAIL $mode: $key"
+            set failed 1
+          }
+          registers {
+            dict set registers $role [list $key $value]
+          }
+          unclocked {
+            dict lappend unclocked $role $key
+          }
+          default {
+            dict set result $key $role $value
+          }
         }
       }
       if {$line eq "finished"} {
@@ -238,6 +341,31 @@ foreach mode $started {
       }
       set failed 1
     }
+  }
+
+  # every register clocked at its active edges, with either file
+  foreach role {project handoff} {
+    set file [expr {$role eq "project" ? "constraints/esm_$mode.sdc" : "esm_$mode.sdc"}]
+    if {![dict exists $registers $role]} {
+      puts "FAIL $mode: no register count with $file"
+      set failed 1
+      continue
+    }
+    lassign [dict get $registers $role] total clocked
+    if {$total == 0} {
+      puts "FAIL $mode: no register found with $file"
+      set failed 1
+    } elseif {$clocked == $total} {
+      puts "ok $mode: all $total registers have an active clock edge with $file"
+    } else {
+      set names [expr {[dict exists $unclocked $role] ? [dict get $unclocked $role] : {}}]
+      puts "FAIL $mode: [expr {$total - $clocked}] of $total registers have no active clock edge with $file, among them [join $names {, }]"
+      set failed 1
+    }
+  }
+  if {[llength [lsort -unique [lmap counts [dict values $registers] {lindex $counts 0}]]] > 1} {
+    puts "FAIL $mode: the two sessions count different registers"
+    set failed 1
   }
 
   # the worst setup and hold at each corner, then every group and port
