@@ -125,3 +125,11 @@ says = "at the east end after a 8-cycle reset"
 patch = "tests/faults/handshake_data_moves.patch"
 command = "make handshake-check"
 says = "request data changed in a register handshake"
+
+[[fault]]
+name = "gate_test_pins_held"
+build = "python3 tests/faults/hold_gate_test_pins.py"
+command = "VIEWS=build/esm/views openroad -no_init -no_splash -exit scripts/sdc_readback.tcl"
+says = "registers have no active clock edge with esm_shift.sdc"
+release = true
+needs = ["build/esm/views/*"]
