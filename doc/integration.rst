@@ -16,6 +16,16 @@ run read, and the target stops if the checksums of build/esm/final.def,
 final.gds or a mode's constraints differ from those in that run's report
 (build/signoff/esm/report.json).
 
+Two releases are handed over. Release 1.0 is the layout that the flow builds
+from rtl/. Release 1.1 is that layout after the counter-clear ECO
+(doc/eco.rst), whose views ``make eco-views`` writes in the same way into
+build/esm_counter_clear/views/, checked against the ECO's own sign-off run
+(build/signoff/esm_counter_clear/report.json). The two sets hold the same
+files with the same ports, pin shapes, outline and supply pins, and the
+abstract esm.lef of both is the same file. Their timing differs only in the paths
+through the two counters and the register decode, and the netlist, DEF, GDS
+and SPEF of release 1.1 must replace those of 1.0 together.
+
 =================  ============================================================
 File               Content
 =================  ============================================================
