@@ -181,11 +181,12 @@ check-floorplan: $(if $(AS_BUILT),,$(FLOORPLAN_DEF))
 	DEF=$(FLOORPLAN_DEF) $(PNR) scripts/check_floorplan.tcl
 
 # rendered large enough to show the cells, then reduced for the run record;
-# PICTURE_DEF=build/esm/final.def gives build/esm/final.png
+# PICTURE_DEF=build/esm/final.def gives build/esm/final.png, and MARK=eco_
+# marks the cells of the ECO
 PICTURE_DEF = $(BUILD)/placed.def
 
 picture: $(PICTURE_DEF)
-	DEF=$< PNG=$(basename $<)_full.png BANDS=$(basename $<)_bands.mvg QT_QPA_PLATFORM=offscreen \
+	DEF=$< PNG=$(basename $<)_full.png BANDS=$(basename $<)_bands.mvg MARK=$(MARK) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	convert $(basename $<)_full.png -draw "$$(cat $(basename $<)_bands.mvg)" -resize 360x -colors 16 $(basename $<).png
 

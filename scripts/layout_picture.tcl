@@ -1,6 +1,7 @@
 # openroad -exit scripts/layout_picture.tcl, with DEF, PNG and BANDS set in
 # the environment; the views are the kit's. BANDS gets the pin bands as
-# drawing commands in pixels.
+# drawing commands in pixels, and with MARK set, a red mark on each cell whose
+# name starts with MARK.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -68,6 +69,18 @@ foreach edge {west east south north} {
   lassign $box x0 y0 x1 y1
   set color [expr {$edge in {west east} ? "#ff9900" : "#33ccff"}]
   puts $handle "fill $color rectangle $x0,$y0 $x1,$y1"
+}
+
+# cells of an ECO, at least three pixels wide so that they show
+if {[info exists ::env(MARK)] && $::env(MARK) ne ""} {
+  set height [expr {round([$die dy] * $scale)}]
+  foreach inst [$block getInsts] {
+    if {![string match "$::env(MARK)*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 * $scale)}]
+    set y [expr {round(([$die yMax] - ([$box yMin] + [$box yMax]) / 2.0) * $scale)}]
+    puts $handle "fill #ff2020 rectangle [expr {$x - 1}],[expr {$y - 1}] [expr {$x + 1}],[expr {$y + 1}]"
+  }
 }
 close $handle
 
