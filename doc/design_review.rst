@@ -205,3 +205,22 @@ its constraints. Both are kept in the same form.
      - serious
      - A fault for each, planted by the sign-off command at a release.
      - sign-off faults check
+   * - S10
+     - With a counter clear by register write, a clear and a dropped beat in
+       the same ``clk`` cycle could lose the beat, and the patched
+       specification first placed the clearing cycle after the end of the
+       write's data phase, which comes only after the core has answered.
+     - minor
+     - The event of the clearing cycle starts the new count (the counter
+       holds 1), and the clearing cycle is counted from the edge that ends
+       the first cycle of the data phase.
+     - ``framing`` (counter-clear sequence, at the clearing cycle and two
+       cycles either side), ``make handshake-check``
+   * - S11
+     - In a scan-shift session with the hand-off SDC, 8,887 of the 9,804
+       registers had no active clock edge, because the timer drops the
+       clock gates' rising arc once their test enable is a constant 1.
+     - serious
+     - The hand-off shift SDC states the gates' test pins as rising, and the
+       read-back counts the clocked registers in each mode.
+     - ``make views`` (sdc_readback.log), fault ``gate_test_pins_held``
