@@ -6,8 +6,9 @@ working concrete cases through it. Each row below is a fault that a case
 showed, the fix that the plan and the specification took, and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument
 (tb/README.rst). A second set of cases (S1 to S5) came from a later reading of
-the plan, and a third (S6 to S9) from a reading of the signed-off layout and
-its constraints. Both are kept in the same form.
+the plan, a third (S6 to S9) from a reading of the signed-off layout and
+its constraints, and a fourth (S10 and S11) from the counter-clear ECO and
+the hand-off views of release 1.1. All are kept in the same form.
 
 .. list-table::
    :header-rows: 1
