@@ -289,7 +289,7 @@ GRID = $(BUILD)/grid
 grid-phases: $(BUILD)/final.def
 	mkdir -p $(GRID)
 	for phase in $(GRID_PHASES); do \
-	  python3 scripts/m8_sources.py --def $< --phase $$phase --config signoff/esm.toml \
+	  python3 scripts/m8_sources.py --def $< --phase $$phase --config $(SIGNOFF_CONFIG) \
 	    --out $(GRID)/esm_$$phase.toml || exit 1; \
 	done
 	status=0; pids=; \
