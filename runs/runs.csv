@@ -17,3 +17,4 @@ release_1_0,1754d35,sign-off (release bars),37.0,0,7.2,,0,7676.7
 eco_layout,355e0c1,ECO on the release layout and timing stage (router extraction),14.1,0,5.7,,0,
 eco_record,83b2460,sign-off of the ECO (record run),30.9,0,7.7,,0,7691.2
 drc_draws,3b5883c,DRC on release 1.0 with seeds 1 to 7 (180 of 330 windows),,,,,0,
+release_1_1,8e82a24,sign-off of release 1.0 and the ECO (release bars),30.9,0,7.7,,0,7691.2
