@@ -15,6 +15,28 @@ ECO_COPY = rtl tb model doc tests design.json
 ECO_RESULTS = $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) \
   RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f
+# Release 1.2: spare cells on the layout of release 1.1, and a change made
+# in metal only on them, whose patch applies after the ECO's
+SPARES_NAME = $(DESIGN)_spares
+SPARES_BUILD = build/$(SPARES_NAME)
+SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/$(DESIGN)/base
+SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) SIGNOFF_NAME=$(SPARES_NAME) \
+  RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f TIMING_ECO= EXTRA_CHECKS=check-spares
+SPARE_SET = eco/spares/spare_set.txt
+SPARE_COVER = 31
+SPARE_CONTROL = 6
+SPARE_LIMIT = 20
+
+FIX = status_saturated
+FIX_NAME = $(DESIGN)_$(FIX)
+FIX_BUILD = build/$(FIX_NAME)
+FIX_SRC = $(FIX_BUILD)/src
+FIX_PATCHES = $(ECO_PATCH) eco/$(FIX)/$(FIX).patch
+FIX_RESULTS = $(FIX_BUILD)/orfs/results/asap7/$(DESIGN)/base
+FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) SIGNOFF_NAME=$(FIX_NAME) \
+  RTL_LIST=$(FIX_BUILD)/rtl.f BENCH_LIST=$(FIX_BUILD)/bench.f TIMING_ECO= EXTRA_CHECKS=spare-report
+
+RELEASE_BUILD = build/$(DESIGN)
 THREADS = 8
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -44,14 +66,17 @@ views: $(VIEW_FILES)
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp holds their checksums and is rewritten only when these differ.
 $(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl constraints/esm_flow.sdc
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) constraints/esm_flow.sdc
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) constraints/esm_flow.sdc
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
 $(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
 endif
+TIMING_ECO = 1
+ifneq ($(TIMING_ECO),)
 $(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk constraints/esm_flow.sdc
+endif
 $(BUILD)/final.sum: $(BUILD)/eco.odb flow/config.mk
 %.sum: FORCE
 	@mkdir -p $(@D)
@@ -63,7 +88,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 
 # the stages from floorplan to route; an ECO's folder starts from its own
 # routed layout
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.sum
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
@@ -103,10 +128,19 @@ endif
 .PHONY: eco
 eco: $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt
 
+ifneq ($(TIMING_ECO),)
 $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt &: $(BUILD)/eco.sum
 	ECO_INPUT=$(abspath $(BUILD)/routed.odb) ECO_ODB=$(abspath $(BUILD)/eco.odb) \
 	  ECO_DEF=$(abspath $(BUILD)/eco.def) ECO_REPORT=$(abspath $(BUILD)/eco.rpt) \
 	  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+else
+# The spare layout and the metal-only change keep every cell of their start,
+# so they take no timing repair, which would resize cells.
+$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt &: $(BUILD)/routed.odb $(BUILD)/routed.def
+	cp $(BUILD)/routed.odb $(BUILD)/eco.odb
+	cp $(BUILD)/routed.def $(BUILD)/eco.def
+	echo "no timing repair: every cell of the start stays" > $(BUILD)/eco.rpt
+endif
 
 # The final stage starts from the ECO's database in place of the route's.
 # It writes the DEF, the netlist and the SPEF, and the GDS is the flow's
@@ -199,7 +233,8 @@ scan-sim: $(if $(AS_BUILT),,$(SCAN_NETLIST) $(BUILD)/scan_chains.txt)
 
 # the project's own checks of the final layout and its views; the timed ones
 # read the parasitics of the last whole sign-off run
-OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty check-sources xprop
+EXTRA_CHECKS =
+OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty check-sources xprop $(EXTRA_CHECKS)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -233,6 +268,14 @@ $(VIEW_SPEF)/%.spef:
 check-sources: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/m8_sources.py --def $(BUILD)/final.def --check $(SIGNOFF_CONFIG)
 
+# every logic cell within reach of a complete spare group; on a layout whose
+# spares a change has used, the groups left whole are only reported
+check-spares: $(if $(AS_BUILT),,$(BUILD)/final.def)
+	python3 scripts/spare_distance.py --def $(BUILD)/final.def --set $(SPARE_SET) --unused --limit $(SPARE_LIMIT)
+
+spare-report: $(if $(AS_BUILT),,$(BUILD)/final.def)
+	python3 scripts/spare_distance.py --def $(BUILD)/final.def --set $(SPARE_SET) --unused
+
 xprop:
 	RTL_LIST=$(RTL_LIST) SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
 
@@ -255,6 +298,10 @@ signoff: $(FINAL)
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	$(ECO_MAKE) signoff-layout || status=1; \
+	$(MAKE) --no-print-directory spares-final || status=1; \
+	$(SPARES_MAKE) signoff-layout || status=1; \
+	$(MAKE) --no-print-directory fix-final || status=1; \
+	$(FIX_MAKE) signoff-layout || status=1; \
 	exit $$status
 
 # The sign-off command runs without make's variables, which would otherwise
@@ -336,6 +383,27 @@ eco-views: eco-final
 eco-signoff: eco-final
 	$(ECO_MAKE) signoff-layout
 
+.PHONY: spares-layout spares-final spares-views spares-signoff fix-patch fix-synth fix-layout fix-final \
+  fix-views fix-signoff
+
+spares-layout: $(SPARES_BUILD)/routed.odb
+spares-final: $(SPARES_BUILD)/routed.odb
+	$(SPARES_MAKE) final
+spares-views: spares-final
+	$(SPARES_MAKE) views
+spares-signoff: spares-final
+	$(SPARES_MAKE) signoff-layout
+
+fix-patch: $(FIX_BUILD)/rtl.f
+fix-synth: $(FIX_BUILD)/synth.v
+fix-layout: $(FIX_BUILD)/routed.odb
+fix-final: $(FIX_BUILD)/synth.v $(FIX_BUILD)/routed.odb
+	$(FIX_MAKE) final
+fix-views: fix-final
+	$(FIX_MAKE) views
+fix-signoff: fix-final
+	$(FIX_MAKE) signoff-layout
+
 # the worst paths through the ECO's cells, on the last sign-off's extraction
 eco-paths:
 	for corner in SS FF; do \
@@ -343,26 +411,36 @@ eco-paths:
 	    $(PNR) scripts/eco_paths.tcl || exit 1; \
 	done
 
-# within the ECO's folder the release's rules serve
-ifneq ($(BUILD),$(ECO_BUILD))
+# within the ECOs' folders the release's rules serve
+ifeq ($(BUILD),$(RELEASE_BUILD))
 
 $(ECO_BUILD)/patch.sum: $(ECO_PATCH) $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 $(ECO_BUILD)/cones.sum: $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(RTL_LIST) $(RTL) scripts/eco_cones.py
 $(ECO_BUILD)/layout.sum: $(ECO_BUILD)/cones.tcl $(BUILD)/final.odb eco/$(ECO)/eco.tcl flow/config.mk
 
-# the patch must apply as it stands, with no offset or fuzz
+# A copy of the project with the patches applied in turn, each as it stands,
+# with no offset or fuzz, and its file lists: FOLDER, PATCHES
+define apply_patches
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(ECO_COPY) $(1)/src/
+	@: > $(1)/patch.log; \
+	for patch in $(2); do \
+	  echo "applying $$patch" >> $(1)/patch.log; \
+	  if ! patch -p1 -d $(1)/src --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
+	      < $$patch > $(1)/patch.out 2>&1 || grep -qiE 'offset|fuzz' $(1)/patch.out; then \
+	    cat $(1)/patch.log $(1)/patch.out; echo "FAIL $$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	  cat $(1)/patch.out >> $(1)/patch.log; \
+	done
+	cat $(1)/patch.log
+	sed 's@^rtl/@$(1)/src/rtl/@' $(1)/src/rtl/esm.f > $(1)/rtl.f
+	printf '%s\n' "-f $(1)/rtl.f" "-f tb/models.f" "$(1)/src/tb/esm_tb.sv" > $(1)/bench.f
+	python3 scripts/eco_design.py $(1)/src > $(1)/design.json
+endef
+
 $(ECO_BUILD)/rtl.f $(ECO_BUILD)/bench.f $(ECO_BUILD)/design.json &: $(ECO_BUILD)/patch.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	@if ! patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
-	    < $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1 || grep -qiE 'offset|fuzz' $(ECO_BUILD)/patch.log; then \
-	  cat $(ECO_BUILD)/patch.log; echo "FAIL $(ECO_PATCH) does not apply cleanly"; exit 1; \
-	fi
-	cat $(ECO_BUILD)/patch.log
-	sed 's@^rtl/@$(ECO_SRC)/rtl/@' $(ECO_SRC)/rtl/esm.f > $(ECO_BUILD)/rtl.f
-	printf '%s\n' "-f $(ECO_BUILD)/rtl.f" "-f tb/models.f" "$(ECO_SRC)/tb/esm_tb.sv" > $(ECO_BUILD)/bench.f
-	python3 scripts/eco_design.py $(ECO_SRC) > $(ECO_BUILD)/design.json
+	$(call apply_patches,$(ECO_BUILD),$(ECO_PATCH))
 
 # the release's synthesis, on the patched RTL
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.f FORCE
@@ -385,5 +463,45 @@ $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.def $(ECO_BUILD)/$(ECO).rpt &: $(ECO
 	  ECO_ODB=$(abspath $(ECO_BUILD)/routed.odb) ECO_DEF=$(abspath $(ECO_BUILD)/routed.def) \
 	  ECO_REPORT=$(abspath $(ECO_BUILD)/$(ECO).rpt) \
 	  $(call ORFS_IN,$(ECO_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/$(ECO)/eco.tcl) RUN_LOG_NAME_STEM=$(ECO)
+
+# Spare groups: their centres come from the ECO's final layout, and the
+# cells go into free sites near them with every other cell in place. The
+# function is the ECO's, so its netlist, stages and chains serve.
+$(SPARES_BUILD)/plan.sum: $(ECO_BUILD)/final.def scripts/spare_plan.py
+$(SPARES_BUILD)/layout.sum: $(SPARES_BUILD)/plan.txt $(SPARE_SET) eco/spares/spares.tcl $(ECO_BUILD)/final.odb flow/config.mk
+
+$(SPARES_BUILD)/plan.txt: $(SPARES_BUILD)/plan.sum
+	python3 scripts/spare_plan.py --def $(ECO_BUILD)/final.def --cover $(SPARE_COVER) --control $(SPARE_CONTROL) --out $@
+
+$(SPARES_BUILD)/routed.odb $(SPARES_BUILD)/routed.def $(SPARES_BUILD)/spares.rpt &: $(SPARES_BUILD)/layout.sum
+	mkdir -p $(SPARES_RESULTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(SPARES_RESULTS)/5_route.sdc
+	cp $(ECO_BUILD)/scan_chains.txt $(SPARES_BUILD)/scan_chains.txt
+	rm -rf $(SPARES_BUILD)/synth_stages
+	cp -r $(ECO_BUILD)/synth_stages $(SPARES_BUILD)/synth_stages
+	SPARE_START=$(abspath $(ECO_BUILD)/final.odb) SPARE_SET=$(abspath $(SPARE_SET)) \
+	  SPARE_PLAN=$(abspath $(SPARES_BUILD)/plan.txt) SPARE_ODB=$(abspath $(SPARES_BUILD)/routed.odb) \
+	  SPARE_DEF=$(abspath $(SPARES_BUILD)/routed.def) SPARE_REPORT=$(abspath $(SPARES_BUILD)/spares.rpt) \
+	  $(call ORFS_IN,$(SPARES_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/spares/spares.tcl) RUN_LOG_NAME_STEM=spares
+
+# The change in metal: both patches on a copy, the release's synthesis of
+# that RTL for the equivalence checks, and the spare layout rewired.
+$(FIX_BUILD)/patch.sum: $(FIX_PATCHES) $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+$(FIX_BUILD)/layout.sum: $(SPARES_BUILD)/final.odb $(wildcard eco/$(FIX)/*.tcl eco/$(FIX)/*.txt) flow/config.mk
+
+$(FIX_BUILD)/rtl.f $(FIX_BUILD)/bench.f $(FIX_BUILD)/design.json &: $(FIX_BUILD)/patch.sum
+	$(call apply_patches,$(FIX_BUILD),$(FIX_PATCHES))
+
+$(FIX_BUILD)/synth.v: $(FIX_BUILD)/rtl.f FORCE
+	$(FIX_MAKE) synth
+
+$(FIX_BUILD)/routed.odb $(FIX_BUILD)/routed.def $(FIX_BUILD)/$(FIX).rpt &: $(FIX_BUILD)/layout.sum
+	mkdir -p $(FIX_RESULTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(FIX_RESULTS)/5_route.sdc
+	cp $(ECO_BUILD)/scan_chains.txt $(FIX_BUILD)/scan_chains.txt
+	FIX_START=$(abspath $(SPARES_BUILD)/final.odb) FIX_GATES=$(abspath eco/$(FIX)/gates.txt) \
+	  FIX_ODB=$(abspath $(FIX_BUILD)/routed.odb) FIX_DEF=$(abspath $(FIX_BUILD)/routed.def) \
+	  FIX_REPORT=$(abspath $(FIX_BUILD)/$(FIX).rpt) \
+	  $(call ORFS_IN,$(FIX_BUILD)/orfs,$(FIX_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/$(FIX)/eco.tcl) RUN_LOG_NAME_STEM=$(FIX)
 
 endif

@@ -128,3 +128,87 @@ Views
 ``make eco-views`` writes the same hand-off set as for release 1.0 into
 build/esm_counter_clear/views, from the ECO's final layout and its sign-off
 extraction (doc/integration.rst).
+
+Spare cells
+===========
+
+Release 1.2 places spare cells in the signed-off layout of release 1.1, so
+that a small fix found after the chip's base masks are cut costs metal
+masks only. The function stays that of release 1.1, and no cell of that
+layout moves.
+
+Spare set
+---------
+
+A fix made by hand in metal uses simple gates. The counter-clear ECO shows
+what the logic of this block needs: of the 316 gates that synthesis gave its
+cones, 36% were inverters, a quarter AND and OR gates of two to five
+inputs, a third AND-OR and OR-AND gates, and the rest XOR gates and buffers.
+Done in spares, an AND-OR gate becomes an AOI or OAI gate and an inverter,
+and a fix that lengthens a path also needs a buffer. One group therefore
+holds:
+
+==========================  =====  ===============================================
+Cell                        Count  Use
+==========================  =====  ===============================================
+INVx2                       2      polarity, and the select of the multiplexer
+BUFx2, BUFx4                1, 1   a long new wire, a new fanout, a hold delay
+NAND2x1, NOR2x1             1, 1   two-input terms
+AND2x2, OR2x2               1, 1
+NAND3x1, NOR3x1             1, 1   three-input terms and the first level of a
+AND3x1, OR3x1               1, 1   wide AND or OR
+AOI21x1, OAI21x1            1, 1   AND-OR and OR-AND terms
+AOI22x1, OAI22x1            1, 1
+XOR2x1                      1      comparison and parity
+AO22x1                      1      two-input multiplexer with an inverter, since
+                                   the kit has no multiplexer cell
+TIELOx1                     1      holds every input of the group at 0
+==========================  =====  ===============================================
+
+All are RVT at the drive of the release's own control logic. A group is 19
+cells, 7.5 um of row. Release 1.1 has 46,846 logic cells (tree and
+repair buffers included, filler and taps not), and 1.5% of that is about
+700 cells, so the layout gets 37 groups, 703 cells of which 666 are gates.
+The set is stated in eco/spares/spare_set.txt, which the placement script
+and the distance check both read.
+
+The set has no flip-flop. The kit's scan flip-flop would need a clock, and
+a spare flip-flop joined to the tree now would add a sink to every group
+and a cell that the tree builder must leave alone. Joined later, its clock
+pin would change the clock tree, which a metal-only change keeps. A fix that
+needs a register therefore still needs new base layers.
+
+Places
+------
+
+The target is that every logic cell lies within 20 um of a complete group,
+measured from the cell's centre to the farthest member of the group, so a
+fix within the block reaches a whole group over a short wire. 
+scripts/spare_plan.py reads the final DEF of release 1.1 and sets 31 group
+centres over the whole standard-cell area (a farthest-point start, then
+steps of each centre towards the farthest cell that it serves, keeping the
+best), which brings every logic cell within 17.1 um of a centre. It then
+adds six centres where the registers of the control units (``u_ahb``,
+``u_regs``, ``u_sequencer``, ``u_ingest`` and ``u_ranker``) lie farthest from
+any group. Their mean distance to a centre falls to 7.0 um, against 8.6 um
+for all logic cells.
+
+eco/spares/spares.tcl then reads the final database of release 1.1,
+removes the filler, finds the free stretch of each row by query, and puts
+each member of a group, widest first, into the free sites that bring it
+nearest its group's centre. The groups spread less than 2 um about their
+centres. Every other cell is locked while the spares are legalized, and
+the script stops if any cell of release 1.1 changed. Each group's tie cell
+drives all 44 inputs of its group on one new net (``spare_gNN_low``), and
+the outputs are left open. The spare cells and tie nets are marked
+``dont_touch`` in the database, so that a later timing repair leaves them.
+The router adds the 37 tie nets, and the filler goes back in.
+
+The layout is judged against release 1.1 by signoff/esm_spares.toml, whose
+[frozen] table keeps the ports, pin order, pins, outline, clock tree and
+placement, with no exception. Its goals follow from the set alone: 703 cells
+added, none removed, resized or moved, and at most 800 nets routed again
+(the 37 tie nets, and about one neighbouring net for each spare cell that
+the router must route around). ``make check-spares`` measures the largest
+distance on the final layout with scripts/spare_distance.py, counting only
+complete groups whose cells are all unused, and fails over 20 um.
