@@ -1,7 +1,8 @@
 # openroad -exit scripts/layout_picture.tcl, with DEF, PNG and BANDS set in
 # the environment; the views are the kit's. BANDS gets the pin bands as
-# drawing commands in pixels, and with MARK set, a red mark on each cell whose
-# name starts with MARK.
+# drawing commands in pixels, and marks: with SPARES=1 a green one on each
+# spare cell (spare_*), and a red one on each cell whose name starts with MARK
+# or stands in MARK_FILE (one name a line, with or without DEF escapes).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -71,16 +72,48 @@ foreach edge {west east south north} {
   puts $handle "fill $color rectangle $x0,$y0 $x1,$y1"
 }
 
-# cells of an ECO, at least three pixels wide so that they show
-if {[info exists ::env(MARK)] && $::env(MARK) ne ""} {
-  set height [expr {round([$die dy] * $scale)}]
-  foreach inst [$block getInsts] {
-    if {![string match "$::env(MARK)*" [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 * $scale)}]
-    set y [expr {round(([$die yMax] - ([$box yMin] + [$box yMax]) / 2.0) * $scale)}]
-    puts $handle "fill #ff2020 rectangle [expr {$x - 1}],[expr {$y - 1}] [expr {$x + 1}],[expr {$y + 1}]"
+# Marks are at least three pixels wide so that they show. The red ones are
+# drawn last, so that a spare taken into use by an ECO shows red.
+proc mark {handle inst color} {
+  global die scale
+  set box [$inst getBBox]
+  set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 * $scale)}]
+  set y [expr {round(([$die yMax] - ([$box yMin] + [$box yMax]) / 2.0) * $scale)}]
+  puts $handle "fill $color rectangle [expr {$x - 1}],[expr {$y - 1}] [expr {$x + 1}],[expr {$y + 1}]"
+}
+
+set prefix [expr {[info exists ::env(MARK)] ? $::env(MARK) : ""}]
+set listed [dict create]
+if {[info exists ::env(MARK_FILE)] && $::env(MARK_FILE) ne ""} {
+  set file [open $::env(MARK_FILE)]
+  foreach line [split [read $file] "\n"] {
+    set name [string map {\\ ""} [string trim $line]]
+    if {$name ne "" && ![string match "#*" $name]} {
+      dict set listed $name 0
+    }
   }
+  close $file
+}
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) ni {"" 0}}]
+set red {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {$spares && [string match "spare_*" $name]} {
+    mark $handle $inst "#20d020"
+  }
+  if {($prefix ne "" && [string match "$prefix*" $name]) || [dict exists $listed $name]} {
+    lappend red $inst
+    if {[dict exists $listed $name]} {
+      dict set listed $name 1
+    }
+  }
+}
+foreach inst $red {
+  mark $handle $inst "#ff2020"
+}
+set missing [dict keys [dict filter $listed value 0]]
+if {[llength $missing] > 0} {
+  puts "warning: [llength $missing] cells of $::env(MARK_FILE) are not in the layout, such as [lindex $missing 0]"
 }
 close $handle
 
