@@ -212,3 +212,63 @@ added, none removed, resized or moved, and at most 800 nets routed again
 the router must route around). ``make check-spares`` measures the largest
 distance on the final layout with scripts/spare_distance.py, counting only
 complete groups whose cells are all unused, and fails over 20 um.
+
+ECO in metal: STATUS bit 3 SATURATED
+====================================
+
+Release 1.2 also adds one function, made in metal only on the spare layout:
+``STATUS`` bit 3 SATURATED reads 1 while ``FRAMING`` or ``DROPPED`` holds
+0xFFFF. Its patch, eco/status_saturated/status_saturated.patch, applies to
+the project after the counter-clear patch and changes the specification
+(doc/interface.rst as patched: the bit, and the sampling cycle of a read),
+the RTL, the model and the testbench. In the RTL the register block's read
+multiplexer gains the bit, as the OR of the two counters' all-ones terms. No
+register is added.
+
+Gate-level change
+-----------------
+
+The changed register is ``u_regs.rsp_rdata[3]``, which takes the read data of
+an access. Its new next state is its old one, ORed with the term that loads
+SATURATED::
+
+  rdata3 = rdata3_old | (access_valid & !mcs_capture & status & index_1 & saturated)
+  status = a6 | (!a5 & !a4)            (neither BASE nor NOISE)
+  index_1 = a0 & !a1 & !a2             (core_address)
+
+The release's registers have inverted outputs only, and the counter-clear ECO
+left the inverted AND of bits 14:0 of each counter on a net of its own, so
+six gates of one spare group do it, written out in
+eco/status_saturated/gates.txt:
+
+=========  ===================================================  ===================
+Spare      Function                                             Output
+=========  ===================================================  ===================
+OAI22      all ones of ``FRAMING`` or of ``DROPPED``             ``fix_saturated``
+AOI21      neither BASE nor NOISE, inverted                      ``fix_status_page_n``
+NOR2       ``access_valid`` and a0                               ``fix_read_odd``
+AND3       not ``mcs_capture``, not a1, not a2                   ``fix_index_low``
+NAND3      the three terms above, inverted                       ``fix_set_n``
+OAI21      the old next state ORed with the set term             ``fix_rdata3``
+=========  ===================================================  ===================
+
+Group g34 lies beside the register block's decode, within 13 um of the
+register and 8 um of the address registers. The old next-state net keeps its
+driver, an inverter that then drives nothing.
+
+eco/status_saturated/eco.tcl reads the spare layout's final database, opens
+the router's incremental mode without removing the filler, takes each used
+spare off its tie net and connects it as the file says, moves the register's
+D pin to the new net, destroys the wires of every net that gained or lost a
+pin and routes them again. It stops if any cell, filler included, was added,
+removed, moved or resized, and if the route leaves a marker or an antenna
+violation. No timing repair follows, since it would resize cells.
+
+signoff/esm_status_saturated.toml keeps the base layers, ports, pin order,
+pins, outline and clock tree of the spare layout. Its goals were set from the
+gate-level change before the layout was built: no cell added, removed,
+resized or moved, and at most 130 nets routed again, for the 21 nets that
+gain or lose a pin (six new nets, thirteen that gain a load, the register's
+old D net and the group's tie net) and up to five neighbouring nets for each
+that the router may move. A fault that resizes one cell must fail
+frozen:base_layers.
