@@ -57,6 +57,23 @@ close $stream
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# A used spare becomes logic and leaves dont_touch. Its tie net keeps the
+# mark, lifted only while the spare's pins leave it.
+set held {}
+foreach connection $connections {
+  set cell_name [lindex $connection 0]
+  if {![string match spare_* $cell_name]} continue
+  set inst [find_cell $cell_name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      dict set held [$net getName] $net
+    }
+  }
+}
+
 set touched {}
 set used {}
 foreach connection $connections {
@@ -92,6 +109,10 @@ foreach connection $connections {
   }
   $iterm connect $net
   dict set touched [$net getName] 1
+}
+
+dict for {net_name net} $held {
+  $net setDoNotTouch 1
 }
 
 # a used spare keeps no pin on its tie net
