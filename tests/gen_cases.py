@@ -226,6 +226,66 @@ def vector_on_step(source, parameters, vectors, amplitude, batch=4000):
                         return candidates[index]
 
 
+# a product one place past a tie
+
+# the low 24 bits of a mantissa product below 2^47 whose guard bit is set and whose only
+# sticky bit is bit 5, so that it rounds up on that one bit
+NEAR_TIE_LOW_BITS = 0x400020
+
+
+def mantissa(value):
+    """The 24-bit mantissa of a positive binary32 value, hidden bit included, as an integer."""
+    fraction, _ = math.frexp(float(value))
+    return int(fraction * (1 << 24))
+
+
+def near_tie_product(first, second):
+    product = mantissa(first) * mantissa(second)
+    return product < 1 << 47 and product & 0xFFFFFF == NEAR_TIE_LOW_BITS
+
+
+def near_tie_pair(parameters, user):
+    """Orthogonal vectors of a pair whose product ui = det * a lies just past a rounding tie, with the
+    SINR of its first user (user) on a step of xq, so that rounding ui down moves that user's result."""
+    # with no cross term det = p = a * d and the SINR of user i is about a / s - 1, so a is taken
+    # next to (g + 1) * s, and d is solved for a mantissa of p that puts det * a on the pattern
+    noise = parameters.noise[0]
+    table = parameters.table_of(user)
+    base = parameters.base[user]
+    for twice_sinr in range(2, model.XQ_MAX):
+        centre = round((1 + twice_sinr / 2) * noise)
+        for a in range(max(centre - 2, 1 << 18), min(centre + 3, 1 << 24)):
+            mantissa_a = mantissa(a)
+            zeros = (mantissa_a & -mantissa_a).bit_length() - 1
+            if zeros > 5:
+                continue
+            modulus = 1 << (24 - zeros)
+            residue = (NEAR_TIE_LOW_BITS >> zeros) * pow(mantissa_a >> zeros, -1, modulus) % modulus
+            for mantissa_p in range(residue, 1 << 24, modulus):
+                if mantissa_p < 1 << 23:
+                    continue
+                for exponent in range(25):
+                    p = mantissa_p << exponent
+                    low = -(((1 << exponent) - 2 * p) // (2 * a))
+                    high = (2 * p + (1 << exponent)) // (2 * a)
+                    for d in range(max(low, noise), min(high + 1, 1 << 24)):
+                        arguments = [np.array([value], dtype=np.int64) for value in (a, d, noise, 0, 0)]
+                        steps, sinr_i, _ = binary32_steps(*arguments)
+                        _, other_i, _ = binary32_steps(*arguments, other_way="ui")
+                        if not near_tie_product(steps["det"][0], steps["a"][0]):
+                            continue
+                        if step_side(sinr_i, STEP_BINV)[0] != 1:
+                            continue
+                        if (model.select_mcs([sinr_i[0]] * model.SUBBANDS, base, table, parameters)
+                                == model.select_mcs([other_i[0]] * model.SUBBANDS, base, table, parameters)):
+                            continue
+                        empty = [(0, 0)] * 4
+                        vectors = tie_vectors(empty, empty, a - noise, d - noise)
+                        if vectors is not None:
+                            return vectors
+    raise RuntimeError("no pair puts ui just past a tie with its SINR on a step of xq")
+
+
 # rounding ties
 
 def rounded_tie(steps, step, direction):
@@ -423,8 +483,9 @@ def steps():
     tables[model.TABLE_SIZE - 1] = model.McsEntry(STEP_BINV, 0, 20).pack()
     parameters = model.Parameters(users, 2, 0, [noise] * model.SUBBANDS, [28] * model.TABLE_SIZE, tables)
     vectors = [candidate_vectors(source, 1, 1400.0)[0]]
-    while len(vectors) < users:
+    while len(vectors) < users - 2:
         vectors.append(vector_on_step(source, parameters, vectors, 1400.0))
+    vectors += near_tie_pair(parameters, users - 2)
     samples = [[[(int(in_phase), int(quadrature)) for in_phase, quadrature in vector]] * model.SUBBANDS
                for vector in vectors]
     return parameters, samples
