@@ -238,12 +238,13 @@ SATURATED::
 
 The release's registers have inverted outputs only, and the counter-clear ECO
 left the inverted AND of bits 14:0 of each counter on a net of its own, so
-six gates of one spare group do it, written out in
+six gates of one spare group and a spare buffer do it, written out in
 eco/status_saturated/gates.txt:
 
 =========  ===================================================  ===================
 Spare      Function                                             Output
 =========  ===================================================  ===================
+BUF (g36)  the AND of ``FRAMING``'s bits 14:0, inverted          ``fix_framing_full_n``
 OAI22      all ones of ``FRAMING`` or of ``DROPPED``             ``fix_saturated``
 AOI21      neither BASE nor NOISE, inverted                      ``fix_status_page_n``
 NOR2       ``access_valid`` and a0                               ``fix_read_odd``
@@ -255,6 +256,14 @@ OAI21      the old next state ORed with the set term             ``fix_rdata3``
 Group g34 lies beside the register block's decode, within 13 um of the
 register and 8 um of the address registers. The old next-state net keeps its
 driver, an inverter that then drives nothing.
+
+The first layout connected the FRAMING term to the OAI22 directly. Its
+sign-off timing put setup at SS at +2.2 ps, against +30.9 ps in release
+1.1, on ``framing_count[0]`` to ``framing_count[9]``: the same inverted AND
+feeds the counter's own increment, and the 30 um wire to g34 slowed it. The
+buffer of group g36, 6 um from that driver, now takes the long wire, so the
+counter's net gains only the buffer's input. The SATURATED path itself had
+82 ps to spare.
 
 eco/status_saturated/eco.tcl reads the spare layout's final database, opens
 the router's incremental mode without removing the filler, takes each used
@@ -270,5 +279,7 @@ gate-level change before the layout was built: no cell added, removed,
 resized or moved, and at most 130 nets routed again, for the 21 nets that
 gain or lose a pin (six new nets, thirteen that gain a load, the register's
 old D net and the group's tie net) and up to five neighbouring nets for each
-that the router may move. A fault that resizes one cell must fail
+that the router may move. The buffer added two nets to the 21 (its output
+and g36's tie net) after the goals were set, and they were left as they
+were. A fault that resizes one cell must fail
 frozen:base_layers.

@@ -7,8 +7,13 @@
 # The release's registers have QN outputs only, and the ECO of release 1.1
 # left the inverted AND of bits 14:0 of each counter on a net of its own.
 #
+# The AND of FRAMING's bits 14:0 also feeds the counter's own increment, its
+# worst path, so a spare buffer of group g36 beside it takes the long wire.
+#
 # cell               pin  source
-spare_g34_oai22      A1   pin eco_47257 Y
+spare_g36_buf        A    pin eco_47257 Y
+spare_g36_buf        Y    new fix_framing_full_n
+spare_g34_oai22      A1   new fix_framing_full_n
 spare_g34_oai22      A2   pin u_ingest/framing_count[15] QN
 spare_g34_oai22      B1   pin eco_47324 Y
 spare_g34_oai22      B2   pin u_ingest/dropped_count[15] QN
