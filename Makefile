@@ -222,7 +222,7 @@ PICTURE_DEF = $(BUILD)/placed.def
 picture: $(PICTURE_DEF)
 	DEF=$< PNG=$(basename $<)_full.png BANDS=$(basename $<)_bands.mvg MARK=$(MARK) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-	convert $(basename $<)_full.png -draw "$$(cat $(basename $<)_bands.mvg)" -resize 360x -colors 16 $(basename $<).png
+	convert $(basename $<)_full.png -draw "$$(cat $(basename $<)_bands.mvg)" -resize 360x -colors 64 $(basename $<).png
 
 # shift through every chain of the placed netlist
 SCAN_NETLIST = $(BUILD)/placed.v

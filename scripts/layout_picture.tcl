@@ -1,6 +1,6 @@
 # openroad -exit scripts/layout_picture.tcl, with DEF, PNG and BANDS set in
 # the environment; the views are the kit's. BANDS gets the pin bands as
-# drawing commands in pixels, and marks: with SPARES=1 a green one on each
+# drawing commands in pixels, and marks: with SPARES=1 a yellow one on each
 # spare cell (spare_*), and a red one on each cell whose name starts with MARK
 # or stands in MARK_FILE (one name a line, with or without DEF escapes).
 
@@ -72,14 +72,15 @@ foreach edge {west east south north} {
   puts $handle "fill $color rectangle $x0,$y0 $x1,$y1"
 }
 
-# Marks are at least three pixels wide so that they show. The red ones are
-# drawn last, so that a spare taken into use by an ECO shows red.
-proc mark {handle inst color} {
+# Marks are at least five pixels wide, so that they survive the reduction.
+# The red ones are drawn last and larger, so that a spare taken into use by
+# an ECO shows red.
+proc mark {handle inst color {half 2}} {
   global die scale
   set box [$inst getBBox]
   set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 * $scale)}]
   set y [expr {round(([$die yMax] - ([$box yMin] + [$box yMax]) / 2.0) * $scale)}]
-  puts $handle "fill $color rectangle [expr {$x - 1}],[expr {$y - 1}] [expr {$x + 1}],[expr {$y + 1}]"
+  puts $handle "fill $color rectangle [expr {$x - $half}],[expr {$y - $half}] [expr {$x + $half}],[expr {$y + $half}]"
 }
 
 set prefix [expr {[info exists ::env(MARK)] ? $::env(MARK) : ""}]
@@ -99,7 +100,7 @@ set red {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {$spares && [string match "spare_*" $name]} {
-    mark $handle $inst "#20d020"
+    mark $handle $inst "#ffe020"
   }
   if {($prefix ne "" && [string match "$prefix*" $name]) || [dict exists $listed $name]} {
     lappend red $inst
@@ -109,7 +110,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $red {
-  mark $handle $inst "#ff2020"
+  mark $handle $inst "#ff2020" 4
 }
 set missing [dict keys [dict filter $listed value 0]]
 if {[llength $missing] > 0} {
