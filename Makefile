@@ -384,7 +384,7 @@ eco-signoff: eco-final
 	$(ECO_MAKE) signoff-layout
 
 .PHONY: spares-layout spares-final spares-views spares-signoff fix-patch fix-synth fix-layout fix-final \
-  fix-views fix-signoff
+  fix-views fix-signoff fix-paths
 
 spares-layout: $(SPARES_BUILD)/routed.odb
 spares-final: $(SPARES_BUILD)/routed.odb
@@ -403,6 +403,13 @@ fix-views: fix-final
 	$(FIX_MAKE) views
 fix-signoff: fix-final
 	$(FIX_MAKE) signoff-layout
+
+# the worst paths through the spares that the metal-only change uses
+fix-paths:
+	for corner in SS FF; do \
+	  DEF=$(FIX_BUILD)/final.def SPEF_DIR=build/signoff/$(FIX_NAME)/parasitics CORNER=$$corner PREFIX=spare_ \
+	    $(PNR) scripts/eco_paths.tcl || exit 1; \
+	done
 
 # the worst paths through the ECO's cells, on the last sign-off's extraction
 eco-paths:
