@@ -283,3 +283,44 @@ that the router may move. The buffer added two nets to the 21 (its output
 and g36's tie net) after the goals were set, and they were left as they
 were. A fault that resizes one cell must fail
 frozen:base_layers.
+
+How make builds release 1.2
+===========================
+
+Each step has a folder and a sign-off configuration of its own:
+build/esm_spares with signoff/esm_spares.toml, and build/esm_status_saturated
+with signoff/esm_status_saturated.toml. ``make signoff`` builds and signs
+off release 1.0, the counter-clear ECO, the spare layout and the metal-only
+change in turn, each with a partial sign-off, its views, the whole sign-off
+and the project's own checks. Within both new folders the release's rules
+serve from the timing ECO stage on, which there only copies the routed
+database, since a repair would resize cells.
+
+================  ===============================================================
+Target            Step
+================  ===============================================================
+spares-layout     plans the group centres on the ECO's final DEF
+                  (scripts/spare_plan.py) and places and routes the spares
+                  (eco/spares/spares.tcl)
+spares-final      the final stage on that layout
+spares-views      the hand-off views of the spare layout
+spares-signoff    its sign-off and the project's own checks, with
+                  ``check-spares`` (largest distance to a complete group,
+                  at most 20 um)
+fix-patch         copies the project and applies the counter-clear and the
+                  SATURATED patch in turn, each with no offset or fuzz
+fix-synth         the release's synthesis of the patched RTL, the reference
+                  of the equivalence checks
+fix-layout        connects the spares on the spare layout
+                  (eco/status_saturated/eco.tcl and gates.txt)
+fix-final         the final stage on that layout
+fix-views         its hand-off views
+fix-signoff       its sign-off and the project's own checks, with the spare
+                  report (groups left whole)
+fix-paths         the worst setup and hold paths through the used spares
+================  ===============================================================
+
+scripts/make_patch.sh writes the SATURATED patch from a copy of the
+counter-clear patched project and the changed copy, and
+scripts/gds_layer_diff.py compares two GDS files layer by layer, which gives
+the masks that the metal-only change costs.

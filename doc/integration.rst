@@ -26,6 +26,23 @@ abstract esm.lef of both is the same file. Their timing differs only in the path
 through the two counters and the register decode, and the netlist, DEF, GDS
 and SPEF of release 1.1 must replace those of 1.0 together.
 
+Release 1.2 adds two more sets, written by ``make spares-views`` into
+build/esm_spares/views/ and by ``make fix-views`` into
+build/esm_status_saturated/views/. The first is release 1.1 with 703 spare
+cells in 37 groups, and the second that layout after a change made in metal
+only (STATUS bit 3). The abstract esm.lef and the pin list of both are
+byte-identical to those of release 1.1. The second set is the one to build
+with, and the spare layout's GDS is the base against which the change's
+metal masks differ.
+
+The spare cells are named ``spare_gNN_KIND`` (37 groups, NN from 00 to 36)
+and each group's tie cell drives all its inputs on the net ``spare_gNN_low``.
+Their outputs are open. They carry dont_touch in the block's database, which
+the DEF and the netlist do not hold, so a flow that reads the block's
+netlist for a flat run must keep every ``spare_*`` cell and its tie net from
+being removed or resized. The spares used by the release 1.2 change (a
+buffer of g36 and six gates of g34) drive logic and are no longer spares.
+
 =================  ============================================================
 File               Content
 =================  ============================================================
