@@ -7,8 +7,10 @@ showed, the fix that the plan and the specification took, and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument
 (tb/README.rst). A second set of cases (S1 to S5) came from a later reading of
 the plan, a third (S6 to S9) from a reading of the signed-off layout and
-its constraints, and a fourth (S10 and S11) from the counter-clear ECO and
-the hand-off views of release 1.1. All are kept in the same form.
+its constraints, a fourth (S10 and S11) from the counter-clear ECO and
+the hand-off views of release 1.1, and a fifth (S12 and S13) from the spare
+cells and the metal-only change of release 1.2. All are kept in the same
+form.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,22 @@ the hand-off views of release 1.1. All are kept in the same form.
      - The hand-off shift SDC states the gates' test pins as rising, and the
        read-back counts the clocked registers in each mode.
      - ``make views`` (sdc_readback.log), fault ``gate_test_pins_held``
+   * - S12
+     - The metal-only change first took the FRAMING all-ones term straight
+       from an inverter that also drives the counter's increment. The 30 um
+       wire to the spares cut setup at SS from +30.9 to +2.2 ps, on a path
+       that the change does not touch.
+     - serious
+     - A spare buffer beside the inverter takes the long wire, which left
+       +21.4 ps. Sign-off timing is read on every layout of a metal-only
+       change before it is taken, since no repair can follow.
+     - fix_first and fix_record (runs/eco_status_saturated.rst)
+   * - S13
+     - A read of STATUS with both counters saturated, and after clearing
+       one of them, was not in the bench, since each counter was saturated
+       and cleared on its own. A clear of one counter that masked the other
+       passed all twelve runs.
+     - minor
+     - The ``framing`` run ends with both counters saturated in turn, then
+       reads STATUS after each clear.
+     - ``framing`` (SATURATED reads), patched bench of release 1.2

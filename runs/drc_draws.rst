@@ -154,7 +154,9 @@ The survivors as the report gives them::
     'capture | rst', in the logic of u_ingest.u_capture_gate.enable
 
 The control group holds its bar by two mutants. No test was added for
-these survivors.
+these survivors in this run. Release 1.2 later added a near-tie operand
+pair to case ``steps`` that the ``edges`` run reads, and the same draw then
+killed survivor 9, at 29 of 30 (tb/README.rst).
 
 Not run
 -------
