@@ -18,3 +18,8 @@ eco_layout,355e0c1,ECO on the release layout and timing stage (router extraction
 eco_record,83b2460,sign-off of the ECO (record run),30.9,0,7.7,,0,7691.2
 drc_draws,3b5883c,DRC on release 1.0 with seeds 1 to 7 (180 of 330 windows),,,,,0,
 release_1_1,8e82a24,sign-off of release 1.0 and the ECO (release bars),30.9,0,7.7,,0,7691.2
+spares_layout,a29e3ad,spare cells placed and routed on release 1.1,,,,,0,
+spares_signoff,a29e3ad,sign-off of the spare layout (no record row yet),30.9,0,7.7,,0,7765.6
+spares_record,cdb29fb,sign-off of the spare layout (record run),30.9,0,7.7,,0,7765.6
+fix_first,af31c70,metal-only change with the framing term wired direct (partial sign-off),2.2,0,6.9,,,
+fix_record,f7740c8,sign-off of the metal-only change (record run),21.4,0,7.5,,0,7765.6

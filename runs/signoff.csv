@@ -31,3 +31,35 @@ esm_counter_clear,setup_slack_ns,0.030886
 esm_counter_clear,synth_cells,40799
 esm_counter_clear,timed_endpoints,41604
 esm_counter_clear,wire_length_um,378167
+esm_spares,bench_lanes,4
+esm_spares,bench_pass_cycles,31860
+esm_spares,cell_area_um2,7765.63
+esm_spares,core_area_um2,30481
+esm_spares,die_area_um2,31255.8
+esm_spares,excepted_endpoints,1557
+esm_spares,exceptions,13
+esm_spares,hold_slack_ns,0.007704
+esm_spares,max_delays_ns,3.443
+esm_spares,pass_cycle_ratio,1.00365
+esm_spares,period_ns,0.943
+esm_spares,power_mw,67.6941
+esm_spares,setup_slack_ns,0.030862
+esm_spares,synth_cells,40799
+esm_spares,timed_endpoints,41604
+esm_spares,wire_length_um,378533
+esm_status_saturated,bench_lanes,4
+esm_status_saturated,bench_pass_cycles,31860
+esm_status_saturated,cell_area_um2,7765.63
+esm_status_saturated,core_area_um2,30481
+esm_status_saturated,die_area_um2,31255.8
+esm_status_saturated,excepted_endpoints,1557
+esm_status_saturated,exceptions,13
+esm_status_saturated,hold_slack_ns,0.00753
+esm_status_saturated,max_delays_ns,3.443
+esm_status_saturated,pass_cycle_ratio,1.00365
+esm_status_saturated,period_ns,0.943
+esm_status_saturated,power_mw,67.6946
+esm_status_saturated,setup_slack_ns,0.021365
+esm_status_saturated,synth_cells,40880
+esm_status_saturated,timed_endpoints,41604
+esm_status_saturated,wire_length_um,378715
