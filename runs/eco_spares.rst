@@ -5,7 +5,10 @@ Runs spares_layout and spares_signoff, at commit a29e3ad, on the signed-off
 layout of release 1.1 (build/esm_counter_clear/final.def, checksum
 8f0a29f4...). The spare set, its count and places, and the configuration's
 goals were committed in a29e3ad with the placement script, before any
-sign-off run of the layout. ``make spares-final`` built the layout in 16 s
+sign-off run of the layout. The placement script had been run once while it
+was written, a few minutes before that commit, and its own report (groups
+and their spread) was read then; the figures that the goals judge come only
+from sign-off, and every sign-off run came after a29e3ad. ``make spares-final`` built the layout in 16 s
 of placement and routing and a minute of final stage, and ``make
 spares-signoff`` ran the partial sign-off, the views, the whole ``signoff run
 signoff/esm_spares.toml`` and the project's own checks in 41 minutes. Every

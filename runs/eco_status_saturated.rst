@@ -132,6 +132,30 @@ the patched bench. The spare report counts the groups left whole::
 Masks
 -----
 
-The layers that differ between the spare layout's GDS and this one, from
-scripts/gds_layer_diff.py, are listed in runs/drc_draws_1_2.rst with the
-count of shapes on each.
+scripts/gds_layer_diff.py compared the spare layout's GDS with this one
+(runs/drc_draws_1_2.rst, "Masks of the metal-only change"). No cell instance
+was added or removed and no cell differs, so the base layers are those of
+the spare layout. Thirteen layers changed, M1 to M7 and V1 to V6, so the fix
+as routed costs 13 masks. On M1 only the landing pads of V1 changed. The
+long nets of the change (``_00105_``, ``eco_13036`` and
+``fix_framing_full_n``) went up to M7, because the router was free to use
+every signal layer; a route held to M2 to M4 would have cost seven masks,
+and was not tried.
+
+=====  ==============  =================  =========
+Layer  Only in spares  Only in SATURATED  Unchanged
+=====  ==============  =================  =========
+M1     33              40                 170,264
+V1     33              40                 2,080,027
+M2     189             272                615,324
+V2     61              107                286,439
+M3     149             276                521,309
+V3     23              56                 118,340
+M4     50              134                225,609
+V4     7               23                 122,154
+M5     17              80                 127,169
+V5     2               18                 24,608
+M6     6               40                 37,809
+V6     2               8                  41,626
+M7     3               12                 11,447
+=====  ==============  =================  =========
