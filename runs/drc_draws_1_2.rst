@@ -6,20 +6,24 @@ Release 1.2 has two new layouts, the spare layout (build/esm_spares, release
 (build/esm_status_saturated, the spare layout with seven spares connected in
 metal). The sign-off of each ran the DRC deck on 66 of the die's 330
 windows. Three more draws were run on each layout, together with the
-default draw. The first started at commit 5790509, and other commits landed
-while the runs went on. Every run had 4 cores, one run at a time, while the
-machine ran other jobs. Each wrote to a folder outside build/::
+default draw, and then seeds 4 to 7 on the SATURATED layout alone. The
+first run started at commit 5790509 and seed 4 at 67b7e30, and other
+commits landed while the runs went on. Every run had 4 cores, one run at a
+time, while the machine ran other jobs. Each wrote to a folder outside
+build/::
 
   signoff run signoff/esm_spares.toml --only drc -j 4 --out OUT/spares_drc_default
   signoff run signoff/esm_spares.toml --only drc --seed N -j 4 --out OUT/spares_drc_N      (N = 1 to 3)
   signoff run signoff/esm_status_saturated.toml --only drc -j 4 --out OUT/status_saturated_drc_default
-  signoff run signoff/esm_status_saturated.toml --only drc --seed N -j 4 --out OUT/status_saturated_drc_N
+  signoff run signoff/esm_status_saturated.toml --only drc --seed N -j 4 --out OUT/status_saturated_drc_N      (N = 1 to 7)
 
-Before each run the layout's final DEF and GDS were checked to be at least
-three minutes old and of constant size, and their checksums were taken
-before and after it. They did not change during any run, and they match the
-inputs that every report.json lists. The SATURATED layout is the build of
-d3d9895 with the spare buffer of group g36 (runs/eco_status_saturated.rst).
+Before each of the first eight runs the layout's final DEF and GDS were
+checked to be at least three minutes old and of constant size. Before each
+of seeds 4 to 7 their checksums were compared with the table below. The
+checksums were taken before and after every run. They did not change
+during any run, and they match the inputs that every report.json lists.
+The SATURATED layout is the build of d3d9895 with the spare buffer of
+group g36 (runs/eco_status_saturated.rst).
 
 ==========  ===========  ================================================================
 Layout      File         SHA-256
@@ -39,7 +43,7 @@ Windows
 The square of each drc/windowK.gds was found as in "Further DRC and mutant
 draws on release 1.0", section "Reading the windows": the square of the 15
 by 22 grid whose zone, grown by 0.6 um, every shape of the cut touches. In
-all 528 cuts that square was unique. It touched every shape but at most 32,
+all 792 cuts that square was unique. It touched every shape but at most 32,
 and the next best square touched at most 84% of them.
 
 A window holds spare cells when the box of any ``spare_`` instance, from
@@ -56,7 +60,7 @@ Results
 -------
 
 No draw found a violation beyond the stock rules, and the check passed in
-all eight. Minutes are wall-clock time for the whole run. The spare and
+all twelve. Minutes are wall-clock time for the whole run. The spare and
 change columns count the windows of the draw that hold spare cells or the
 change.
 
@@ -71,18 +75,26 @@ SATURATED   default  66       66   66     none        46,954         26      5  
 SATURATED   1        66       35   101    none        47,605         24      7       pass     11.3
 SATURATED   2        66       25   126    none        48,499         23      6       pass     11.3
 SATURATED   3        66       15   141    none        47,892         25      4       pass     10.5
+SATURATED   4        66       15   156    none        46,907         25      5       pass     10.2
+SATURATED   5        66       8    164    none        46,508         32      3       pass     11.9
+SATURATED   6        66       10   174    none        47,362         25      5       pass     11.5
+SATURATED   7        66       6    180    none        47,124         21      6       pass     13.0
 ==========  =======  =======  ===  =====  ==========  =============  ======  ======  =======  =======
 
-Each seed drew the same 66 squares on both layouts, and the same squares
-as the same draw on release 1.0, so the draw did not follow the changes
-made since.
+The default draw and seeds 1 to 3 drew the same 66 squares on both
+layouts. Every draw but seed 5 drew the same squares as on release 1.0,
+so the draw hardly follows the changes made since. Seed 5 drew (3, 12), a
+square with spare cells that seed 4 had already drawn, in place of (2, 6),
+which the default draw and seed 1 had drawn, so the union after each seed
+is the same as on release 1.0.
 
 The stock markers of the default draw differ between the three layouts in
 five rules. Every LIG.LISD.S.7 and V0.S.1 marker that release 1.0 lacks
 lies inside a spare cell. The M4.S.5, M5.S.5 and V5.M6.AUX.2 markers differ
 where the wiring changed. Against the spare layout, the SATURATED layout
-lost 1 to 3 markers and gained 6 to 21 in each draw, all M4.S.5 and
-V5.M6.AUX.2, and every one of them lies in a square that holds the change.
+lost 1 to 3 markers and gained 6 to 21 in each of the four draws that
+both had, all M4.S.5 and V5.M6.AUX.2, and every one of them lies in a
+square that holds the change.
 
 =============  ===========  ======  =========
 Rule           Release 1.0  Spares  SATURATED
@@ -95,38 +107,69 @@ V5.M6.AUX.2    6,033        6,044   6,052
 all 12 rules   46,844       46,942  46,954
 =============  ===========  ======  =========
 
+Seeds 4 to 7 have no run on the spare layout, so they were compared with
+the same seeds on release 1.0. In seeds 4, 6 and 7 the markers differ in
+the same five rules as in the default draw. Every LIG.LISD.S.7 and V0.S.1
+marker gained lies inside a spare cell. Of the M4.S.5, M5.S.5 and
+V5.M6.AUX.2 markers that differ, all but 6, 5 and 2 lie in squares of the
+change, and the others in spare cells or in other squares. Seed 5 differs
+from release 1.0 in ten rules, because one of its squares differs.
+
 Cover of the spares and the change
 ----------------------------------
 
-The four draws checked 141 distinct windows of the 330 (42.7% of the die)
-on each layout.
+The default draw and seeds 1 to 3 checked 141 distinct windows of the 330
+(42.7% of the die) on each layout. Seeds 4 to 7 brought the SATURATED
+layout to 180 (54.5%), the same 180 squares that the eight draws on
+release 1.0 reached.
 
-64 squares hold spare cells. 50 of them were checked, and 585 of the 703
-spare cells touch a checked square. 26 groups lie wholly in checked squares,
-5 in part, and 6 (g03, g05, g07, g12, g21 and g23) in none. The 14 squares
-with spare cells that no draw checked are, as (column, row) from the
-south-west corner: (1, 2), (2, 17), (3, 12), (3, 14), (4, 2), (9, 0),
-(9, 16), (10, 8), (11, 10), (11, 17), (12, 10), (12, 16), (12, 17) and
-(12, 19).
+64 squares hold spare cells. A group lies wholly in checked squares when
+every square that one of its cells touches was checked.
 
-The change lies in 11 squares, of which 9 were checked. Every used spare
-lies in a checked square.
+=================================================  ==========  ==========
+Cover                                              Spares      SATURATED
+=================================================  ==========  ==========
+windows checked, of 330                            141         180
+squares with spare cells checked, of 64            50          55
+spare cells touching a checked square, of 703      585         646
+groups wholly in checked squares, of 37            26          28
+groups partly in checked squares                   5           6
+groups in no checked square                        6           3
+=================================================  ==========  ==========
 
-========  =====================  =====================================================
-Square    Draws                  Content
-========  =====================  =====================================================
-(4, 2)    none                   ``_09671_``, ``spare_g34_low``
-(4, 3)    1                      used OAI22 and AND3 of g34, seven nets
-(4, 4)    default, 1, 2          ``_00121_``, ``eco_13036``
-(5, 2)    default, 1             used NOR2, NAND3 and OAI21 of g34, twelve nets
-(5, 3)    default, 1, 2          used OAI22 and AOI21 of g34, thirteen nets
-(5, 4)    2, 3                   ``_00105_``, ``_00121_``, ``eco_13036``
-(6, 2)    1, 2, 3                ``_12709_``, ``fix_rdata3``
-(6, 3)    default, 1, 3          ``_00159_``, ``fix_framing_full_n``
-(6, 4)    1, 2, 3                ``_00105_``, ``eco_12966``, ``fix_framing_full_n``
-(6, 5)    default, 2             used BUFx2 of g36, ``spare_g36_low`` and two nets
-(7, 3)    none                   ``_00159_``
-========  =====================  =====================================================
+On the spare layout the groups g03, g05, g07, g12, g21 and g23 lie in no
+checked square. The 14 squares with spare cells that no draw checked there
+are, as (column, row) from the south-west corner: (1, 2), (2, 17),
+(3, 12), (3, 14), (4, 2), (9, 0), (9, 16), (10, 8), (11, 10), (11, 17),
+(12, 10), (12, 16), (12, 17) and (12, 19).
+
+On the SATURATED layout seeds 4 to 7 reached five of them: (3, 12) and
+(11, 17) in seed 4, (11, 10) and (12, 16) in seed 5, and (9, 0) in seed 6.
+Groups g05 and g21 now lie wholly in checked squares and g07 in part.
+Groups g03, g12 and g23 still lie in no checked square, and g02, g07, g16,
+g22, g30 and g34 only in part. The 9 squares with spare cells that remain
+unchecked are (1, 2), (2, 17), (3, 14), (4, 2), (9, 16), (10, 8),
+(12, 10), (12, 17) and (12, 19).
+
+The change lies in 11 squares. The default draw and seeds 1 to 3 checked
+9 of them, and seed 6 added (7, 3). Only (4, 2) remains unchecked. Every
+used spare lies in a checked square.
+
+========  ==========================  =====================================================
+Square    Draws                       Content
+========  ==========================  =====================================================
+(4, 2)    none                        ``_09671_``, ``spare_g34_low``
+(4, 3)    1                           used OAI22 and AND3 of g34, seven nets
+(4, 4)    default, 1, 2, 6            ``_00121_``, ``eco_13036``
+(5, 2)    default, 1, 4, 5, 6, 7      used NOR2, NAND3 and OAI21 of g34, twelve nets
+(5, 3)    default, 1, 2, 4, 5, 6, 7   used OAI22 and AOI21 of g34, thirteen nets
+(5, 4)    2, 3, 4, 6, 7               ``_00105_``, ``_00121_``, ``eco_13036``
+(6, 2)    1, 2, 3, 7                  ``_12709_``, ``fix_rdata3``
+(6, 3)    default, 1, 3, 5, 7         ``_00159_``, ``fix_framing_full_n``
+(6, 4)    1, 2, 3, 4                  ``_00105_``, ``eco_12966``, ``fix_framing_full_n``
+(6, 5)    default, 2, 4, 7            used BUFx2 of g36, ``spare_g36_low`` and two nets
+(7, 3)    6                           ``_00159_``
+========  ==========================  =====================================================
 
 Masks of the metal-only change
 ------------------------------
@@ -178,13 +221,14 @@ AND2x2 moved by 0.054 um gave one instance removed and one added, and the
 Not checked
 -----------
 
-189 windows of each layout were checked by no draw, among them 14 of the
-64 squares with spare cells and 2 of the 11 squares of the change, (4, 2)
-and (7, 3). Since each seed repeats its squares on every layout, seeds 1
-to 3 checked no square that the release 1.0 draws had not already reached.
-On release 1.0, seed 6 drew (7, 3), and seeds 4 to 7 drew 5 of the 14
-spare squares, but no seed from 1 to 7 drew (4, 2). None of these seeds
-was run on the new layouts. The stock rules are not judged, so a fault of
-those rules in the change's wiring would pass, as the extra M4.S.5 and
+150 windows of the SATURATED layout were checked by no draw, among them
+9 of the 64 squares with spare cells and 1 of the 11 squares of the
+change, (4, 2), which holds ``_09671_`` and ``spare_g34_low``. No seed
+from 1 to 7 drew (4, 2) on release 1.0 either. The spare layout got the
+default draw and seeds 1 to 3 only, which left 189 of its windows
+unchecked, among them 14 squares with spare cells. Since the draws repeat
+the squares of release 1.0, none of the twelve checked a square that the
+release 1.0 draws had not already reached. The stock rules are not judged,
+so a fault of those rules in the change's wiring would pass, as the extra M4.S.5 and
 V5.M6.AUX.2 markers do. No other check was run on either layout, and none
 of these runs used ``--release``.
