@@ -95,6 +95,7 @@ setup WNS, SS, shift        +361.0 ps            +361.0 ps
 hold WNS, FF                +7.7 ps              +7.5 ps
 setup and hold TNS          0                    0
 drop, phase 0 (worst rail)  0.68%                0.68%
+drop, worst phase           not run              1.72% (0.79)
 clock skew, SS              21.5 ps              21.5 ps
 power, TT workload          67.7 mW              67.7 mW
 ==========================  ===================  ===================

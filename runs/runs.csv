@@ -25,3 +25,4 @@ fix_first,af31c70,metal-only change with the framing term wired direct (partial 
 fix_record,f7740c8,sign-off of the metal-only change (record run),21.4,0,7.5,,0,7765.6
 drc_draws_1_2,5790509,DRC on release 1.2 with seeds 1 to 3 on the spare layout (141 of 330 windows) and seeds 1 to 7 on the SATURATED layout (180 of 330 windows),,,,,0,
 release_1_2,4f60fff,sign-off of releases 1.0 and 1.1 and both layouts of 1.2 (release bars),21.4,0,7.5,,0,7765.6
+grid_phases_1_2,288008f,drop at five phases of the assumed M8 grid on the SATURATED layout (worst 1.72% at 0.79),,,,,,
