@@ -36,7 +36,31 @@ FIX_RESULTS = $(FIX_BUILD)/orfs/results/asap7/$(DESIGN)/base
 FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) SIGNOFF_NAME=$(FIX_NAME) \
   RTL_LIST=$(FIX_BUILD)/rtl.f BENCH_LIST=$(FIX_BUILD)/bench.f TIMING_ECO= EXTRA_CHECKS=spare-report
 
+# Release 1.3: the 1.2 GHz speed grade of release 1.2's function, from its
+# own synthesis of the RTL with both patches, in a folder of its own. It
+# runs the release's flow with the grade's constraints (CONSTRAINTS) and the
+# grade's settings of each stage (FLOW_GRADE, read in flow/config.mk), and
+# places the spare set of release 1.2 by the same script.
+GRADE = 1200
+GRADE_NAME = $(DESIGN)_$(GRADE)
+GRADE_BUILD = build/$(GRADE_NAME)
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) \
+  RTL_LIST=$(GRADE_BUILD)/rtl.f BENCH_LIST=$(GRADE_BUILD)/bench.f FLOW_GRADE=$(GRADE) \
+  CONSTRAINTS=constraints/$(GRADE_NAME) PERIOD_NS=0.833 PERIOD_PS=833 \
+  EXTRA_CHECKS="check-spares check-pin-places"
+
+# the constraints of each mode, and the flow's, in CONSTRAINTS
+CONSTRAINTS = constraints
+FLOW_SDC = $(CONSTRAINTS)/esm_flow.sdc
+PERIOD_NS = 0.943
+PERIOD_PS = 943
+FLOW_GRADE =
+export ESM_FLOW_SDC = $(FLOW_SDC)
+export ESM_GRADE = $(FLOW_GRADE)
+export ESM_CONSTRAINTS = $(CONSTRAINTS)
+
 RELEASE_BUILD = build/$(DESIGN)
+FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD)
 THREADS = 8
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -65,34 +89,42 @@ views: $(VIEW_FILES)
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp holds their checksums and is rewritten only when these differ.
-$(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl constraints/esm_flow.sdc
-ifeq ($(BUILD),$(RELEASE_BUILD))
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) constraints/esm_flow.sdc
+$(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl $(FLOW_SDC)
+ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) $(FLOW_SDC)
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
-$(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) constraints/esm_flow.sdc
+$(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC)
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
 $(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
 endif
 TIMING_ECO = 1
 ifneq ($(TIMING_ECO),)
-$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk constraints/esm_flow.sdc
+$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk $(FLOW_SDC)
 endif
-$(BUILD)/final.sum: $(BUILD)/eco.odb flow/config.mk
+# The speed grade gets its spare cells on the repaired layout, before the
+# final stage; the release layout has none.
+FINAL_START = $(BUILD)/eco.odb
+ifeq ($(BUILD),$(GRADE_BUILD))
+FINAL_START = $(BUILD)/spared.odb
+$(BUILD)/plan.sum: $(BUILD)/eco.def scripts/spare_plan.py
+$(BUILD)/spares.sum: $(BUILD)/plan.txt $(SPARE_SET) eco/spares/spares.tcl $(BUILD)/eco.odb flow/config.mk
+endif
+$(BUILD)/final.sum: $(FINAL_START) flow/config.mk
 %.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
-	$(SYNTHESIZE) $@ $(RTL_LIST) constraints/esm_flow.sdc $(BUILD)/synth_stages > $(BUILD)/synth.log 2>&1
+	$(SYNTHESIZE) $@ $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth_stages > $(BUILD)/synth.log 2>&1
 
 # the stages from floorplan to route; an ECO's folder starts from its own
 # routed layout
-ifeq ($(BUILD),$(RELEASE_BUILD))
+ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.sum
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
-	cp constraints/esm_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
 	$(call write_def,$(BUILD)/floorplan.odb,$(BUILD)/floorplan.def)
@@ -148,9 +180,23 @@ endif
 FINAL = $(foreach type,odb def v spef gds,$(BUILD)/final.$(type))
 
 $(FINAL) &: $(BUILD)/final.sum
-	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
+	cp $(FINAL_START) $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
+
+# The spare set of release 1.2 on the speed grade, by the same plan and
+# script: the groups' centres from the repaired layout, the cells in free
+# sites near them with every other cell in place.
+ifeq ($(BUILD),$(GRADE_BUILD))
+$(BUILD)/plan.txt: $(BUILD)/plan.sum
+	python3 scripts/spare_plan.py --def $(BUILD)/eco.def --cover $(SPARE_COVER) --control $(SPARE_CONTROL) --out $@
+
+$(BUILD)/spared.odb $(BUILD)/spared.def $(BUILD)/spares.rpt &: $(BUILD)/spares.sum
+	SPARE_START=$(abspath $(BUILD)/eco.odb) SPARE_SET=$(abspath $(SPARE_SET)) \
+	  SPARE_PLAN=$(abspath $(BUILD)/plan.txt) SPARE_ODB=$(abspath $(BUILD)/spared.odb) \
+	  SPARE_DEF=$(abspath $(BUILD)/spared.def) SPARE_REPORT=$(abspath $(BUILD)/spares.rpt) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath eco/spares/spares.tcl) RUN_LOG_NAME_STEM=spares
+endif
 
 # Hand-off views. Each comes from the layout and the constraints that the
 # last sign-off run read, as the checksums in its report must show. The
@@ -175,9 +221,9 @@ $(VIEWS)/esm_%.spef: $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef) $
 
 # Each Liberty view in a session of its own, timed without set_driving_cell,
 # which write_timing_model would count into every arc of the clock port.
-$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef constraints/esm_func.sdc flow/views.tcl $(VIEW_SETTINGS)
-	$(call signed_off,$(BUILD)/final.def constraints/esm_func.sdc)
-	sdc=$$(mktemp --suffix .sdc); grep -v '^set_driving_cell' constraints/esm_func.sdc > $$sdc; \
+$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef $(CONSTRAINTS)/esm_func.sdc flow/views.tcl $(VIEW_SETTINGS)
+	$(call signed_off,$(BUILD)/final.def $(CONSTRAINTS)/esm_func.sdc)
+	sdc=$$(mktemp --suffix .sdc); grep -v '^set_driving_cell' $(CONSTRAINTS)/esm_func.sdc > $$sdc; \
 	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$(abspath $(VIEWS)/esm_$*.spef) SDC=$$sdc \
 	  VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) OUT=$(abspath $@) $(PNR) flow/views.tcl; \
 	status=$$?; rm $$sdc; exit $$status
@@ -189,7 +235,7 @@ $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt &: $(BUILD)/final.odb flow/views.tcl
 
 # The plain SDC of each mode is written by sign-off's own timer, since the
 # router picks other reference registers for the port delays (tools/README.rst).
-$(VIEWS)/esm_%.sdc: constraints/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) \
+$(VIEWS)/esm_%.sdc: $(CONSTRAINTS)/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) \
     flow/views.tcl
 	$(call signed_off,$<)
 	VIEW=sdc DEF=$(abspath $(VIEWS)/esm.def) SDC=$(abspath $<) OUT=$(abspath $@) \
@@ -197,7 +243,7 @@ $(VIEWS)/esm_%.sdc: constraints/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss t
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
 
 # both SDC files read back with the views alone, against the project's own
-$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc constraints/esm_$(mode).sdc) \
+$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc $(CONSTRAINTS)/esm_$(mode).sdc) \
     $(VIEWS)/esm.v $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) scripts/sdc_readback.tcl
 	VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/sdc_readback.tcl > $@.new 2>&1; \
 	status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
@@ -220,7 +266,7 @@ check-floorplan: $(if $(AS_BUILT),,$(FLOORPLAN_DEF))
 PICTURE_DEF = $(BUILD)/placed.def
 
 picture: $(PICTURE_DEF)
-	DEF=$< PNG=$(basename $<)_full.png BANDS=$(basename $<)_bands.mvg MARK=$(MARK) QT_QPA_PLATFORM=offscreen \
+	DEF=$< PNG=$(basename $<)_full.png BANDS=$(basename $<)_bands.mvg MARK=$(MARK) SPARES=$(SPARES) SLVT=$(SLVT) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	convert $(basename $<)_full.png -draw "$$(cat $(basename $<)_bands.mvg)" -resize 360x -colors 64 $(basename $<).png
 
@@ -245,7 +291,7 @@ check-slvt: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/slvt_share.py $(BUILD)/final.def
 
 check-ports: $(if $(AS_BUILT),,$(VIEW_FILES))
-	python3 scripts/port_budget.py $(VIEWS)
+	python3 scripts/port_budget.py $(VIEWS) $(PERIOD_PS)
 
 check-pins: $(if $(AS_BUILT),,$(VIEWS)/esm.lef $(BUILD)/final.def)
 	python3 scripts/pin_match.py $(VIEWS)/esm.lef $(BUILD)/final.def
@@ -273,6 +319,18 @@ check-sources: $(if $(AS_BUILT),,$(BUILD)/final.def)
 check-spares: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/spare_distance.py --def $(BUILD)/final.def --set $(SPARE_SET) --unused --limit $(SPARE_LIMIT)
 
+# the outline and the signal pins of the abstract against those of release
+# 1.2, whose slot in the row the speed grade must fill; the reference is
+# written from release 1.2's abstract by make pin-reference
+PIN_REFERENCE = flow/esm_1_2_pins.txt
+
+check-pin-places: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
+	python3 scripts/pin_places.py $(PIN_REFERENCE) $(VIEWS)/esm.lef
+
+.PHONY: pin-reference
+pin-reference:
+	python3 scripts/pin_places.py --write $(PIN_REFERENCE) $(FIX_BUILD)/views/esm.lef
+
 spare-report: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/spare_distance.py --def $(BUILD)/final.def --set $(SPARE_SET) --unused
 
@@ -291,10 +349,16 @@ own-checks:
 # the target fails if any fails. RELEASE=1 applies the release bars, under
 # which nothing may stay open and the figures are compared with
 # runs/signoff.csv. RECORD=1 renews that file, in a run without RELEASE.
-# The release and its ECO are signed off in turn, each with its own
-# configuration, views and checks.
+# The release and its ECOs are signed off in turn, each with its own
+# configuration, views and checks. The speed grade does not depend on that
+# chain: its layout is built beside the release's first sign-off (its log in
+# GRADE_LOG), and it is signed off after the chain, since one whole sign-off
+# runs at a time.
+GRADE_LOG = $(GRADE_BUILD).flow.log
+
 signoff: $(FINAL)
-	status=0; \
+	status=0; mkdir -p $(dir $(GRADE_LOG)); \
+	$(MAKE) --no-print-directory grade-final > $(GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	$(ECO_MAKE) signoff-layout || status=1; \
@@ -302,6 +366,9 @@ signoff: $(FINAL)
 	$(SPARES_MAKE) signoff-layout || status=1; \
 	$(MAKE) --no-print-directory fix-final || status=1; \
 	$(FIX_MAKE) signoff-layout || status=1; \
+	grade_status=0; wait $$grade || grade_status=1; \
+	tail -n 20 $(GRADE_LOG); [ $$grade_status -eq 0 ] || { echo "FAIL the speed grade's layout"; status=1; }; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # The sign-off command runs without make's variables, which would otherwise
@@ -355,7 +422,7 @@ BENCH_RUNS = workload users2 users6 edges pass_conflicts auto_frames core_reset 
 .PHONY: handshake-check
 handshake-check:
 	for run in $(BENCH_RUNS); do \
-	  $(SIMULATE) -f $(BENCH_LIST) +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=0.943 || exit 1; \
+	  $(SIMULATE) -f $(BENCH_LIST) +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=$(PERIOD_NS) || exit 1; \
 	done
 
 # the row of eight blocks from random power-up states, with the power-up reset
@@ -404,6 +471,19 @@ fix-views: fix-final
 fix-signoff: fix-final
 	$(FIX_MAKE) signoff-layout
 
+# The speed grade's stages, run in its own folder; grade-signoff signs off
+# its final layout as signoff-layout does the others.
+GRADE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
+  check-floorplan handshake-check own-checks equiv
+.PHONY: grade-patch grade-signoff $(addprefix grade-,$(GRADE_STAGES))
+
+grade-patch: $(GRADE_BUILD)/rtl.f
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_BUILD)/rtl.f
+	$(GRADE_MAKE) $*
+grade-signoff: $(GRADE_BUILD)/rtl.f
+	$(GRADE_MAKE) final
+	$(GRADE_MAKE) signoff-layout
+
 # the worst paths through the spares that the metal-only change uses
 fix-paths:
 	for corner in SS FF; do \
@@ -443,7 +523,7 @@ define apply_patches
 	cat $(1)/patch.log
 	sed 's@^rtl/@$(1)/src/rtl/@' $(1)/src/rtl/esm.f > $(1)/rtl.f
 	printf '%s\n' "-f $(1)/rtl.f" "-f tb/models.f" "$(1)/src/tb/esm_tb.sv" > $(1)/bench.f
-	python3 scripts/eco_design.py $(1)/src > $(1)/design.json
+	python3 scripts/eco_design.py $(1)/src $(3) > $(1)/design.json
 endef
 
 $(ECO_BUILD)/rtl.f $(ECO_BUILD)/bench.f $(ECO_BUILD)/design.json &: $(ECO_BUILD)/patch.sum
@@ -490,6 +570,13 @@ $(SPARES_BUILD)/routed.odb $(SPARES_BUILD)/routed.def $(SPARES_BUILD)/spares.rpt
 	  SPARE_PLAN=$(abspath $(SPARES_BUILD)/plan.txt) SPARE_ODB=$(abspath $(SPARES_BUILD)/routed.odb) \
 	  SPARE_DEF=$(abspath $(SPARES_BUILD)/routed.def) SPARE_REPORT=$(abspath $(SPARES_BUILD)/spares.rpt) \
 	  $(call ORFS_IN,$(SPARES_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/spares/spares.tcl) RUN_LOG_NAME_STEM=spares
+
+# The speed grade: both patches on a copy of its own, with clk at 833 ps in
+# its design file
+$(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+
+$(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
+	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833)
 
 # The change in metal: both patches on a copy, the release's synthesis of
 # that RTL for the equivalence checks, and the spare layout rewired.

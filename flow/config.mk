@@ -4,7 +4,9 @@ export PLATFORM = asap7
 
 # the netlist and the constraints come from the project's own synthesis
 export SYNTH_NETLIST_FILES = $(ESM_NETLIST)
-export SDC_FILE = $(DESIGN_DIR)/../constraints/esm_flow.sdc
+# the flow constraints of the release, or of the speed grade (ESM_FLOW_SDC)
+ESM_FLOW_SDC ?= constraints/esm_flow.sdc
+export SDC_FILE = $(DESIGN_DIR)/../$(ESM_FLOW_SDC)
 
 # slow corner; SLVT is loaded but barred until the swap after placement
 export CORNER = WC
@@ -42,6 +44,7 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(abspath $(WORK_HOME)/..)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
 export SLVT_MAX_SHARE = 25
+export SLVT_ROUNDS ?= 20
 
 # Both corners are repaired. The SRAM views are typical only and serve both.
 export CORNERS = slow fast

@@ -1,10 +1,10 @@
 # SLVT only on paths that still fail after detailed placement: each round
 # swaps every LVT or RVT cell of the failing paths for its SLVT twin of the
 # same footprint, and at most SLVT_MAX_SHARE percent of the cells may end
-# up SLVT.
+# up SLVT. SLVT_ROUNDS bounds the rounds; 0 leaves every cell as placed.
 
 estimate_parasitics -placement
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= $::env(SLVT_ROUNDS)} {incr round} {
   set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
   if {[llength $failing] == 0} break
   set swapped 0

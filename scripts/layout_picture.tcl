@@ -1,8 +1,9 @@
 # openroad -exit scripts/layout_picture.tcl, with DEF, PNG and BANDS set in
 # the environment; the views are the kit's. BANDS gets the pin bands as
 # drawing commands in pixels, and marks: with SPARES=1 a yellow one on each
-# spare cell (spare_*), and a red one on each cell whose name starts with MARK
-# or stands in MARK_FILE (one name a line, with or without DEF escapes).
+# spare cell (spare_*), with SLVT=1 a cyan one on each SLVT logic cell, and
+# a red one on each cell whose name starts with MARK or stands in MARK_FILE
+# (one name a line, with or without DEF escapes).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -96,11 +97,16 @@ if {[info exists ::env(MARK_FILE)] && $::env(MARK_FILE) ne ""} {
   close $file
 }
 set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) ni {"" 0}}]
+set slvt [expr {[info exists ::env(SLVT)] && $::env(SLVT) ni {"" 0}}]
 set red {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {$spares && [string match "spare_*" $name]} {
     mark $handle $inst "#ffe020"
+  }
+  if {$slvt && [string match "*_ASAP7_75t_SL" [[$inst getMaster] getName]]
+      && [[$inst getMaster] getType] eq "CORE"} {
+    mark $handle $inst "#20e0ff"
   }
   if {($prefix ne "" && [string match "$prefix*" $name]) || [dict exists $listed $name]} {
     lappend red $inst

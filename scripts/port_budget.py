@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Stream paths between abutted copies of the block, timed on its Liberty views.
 
-Usage: scripts/port_budget.py [VIEWS_DIR]   (default build/esm/views)
+Usage: scripts/port_budget.py [VIEWS_DIR [PERIOD_PS]]   (default build/esm/views, 943;
+       833 for the 1.2 GHz speed grade)
 """
 
 import bisect
@@ -196,7 +197,10 @@ def time_pair(pins, templates, scale, output, counterpart):
 
 
 def main():
+    global PERIOD
     folder = sys.argv[1] if len(sys.argv) > 1 else "build/esm/views"
+    if len(sys.argv) > 2:
+        PERIOD = float(sys.argv[2])
     failed = False
     print(f"note the load of an east pin is its own capacitance and its counterpart's; "
           f"setup within {PERIOD:.0f} - {SETUP_UNCERTAINTY:.0f} ps, hold with {HOLD_MARGIN:.0f} ps to spare")

@@ -1,6 +1,9 @@
 # openroad -exit scripts/sdc_readback.tcl, from the project's root; VIEWS may
 # be set in the environment.
 
+# the folder of the constraints, constraints/esm_1200 for the speed grade
+set constraints [expr {[info exists ::env(ESM_CONSTRAINTS)] ? $::env(ESM_CONSTRAINTS) : "constraints"}]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/esm/views"}]
 set modes {func shift}
@@ -172,7 +175,7 @@ if {[info exists ::env(READBACK_ROLE)] && $::env(READBACK_ROLE) eq "project"} {
   read_def $views/esm.def
   read_parasitics
   set ::clock_tree_built 1
-  read_sdc constraints/esm_$::env(READBACK_MODE).sdc
+  read_sdc $::constraints/esm_$::env(READBACK_MODE).sdc
   set_propagated_clock [all_clocks]
   # the port loads set after the parasitics count only once these are read again
   read_parasitics
@@ -267,7 +270,7 @@ set failed 0
 set running 0
 set started {}
 foreach mode $modes {
-  set files [list $views/esm.def $views/esm.v $views/esm_$mode.sdc constraints/esm_$mode.sdc]
+  set files [list $views/esm.def $views/esm.v $views/esm_$mode.sdc $::constraints/esm_$mode.sdc]
   foreach corner $corners {
     lappend files $views/esm_[string tolower $corner].spef
   }
@@ -345,7 +348,7 @@ foreach mode $started {
 
   # every register clocked at its active edges, with either file
   foreach role {project handoff} {
-    set file [expr {$role eq "project" ? "constraints/esm_$mode.sdc" : "esm_$mode.sdc"}]
+    set file [expr {$role eq "project" ? "$::constraints/esm_$mode.sdc" : "esm_$mode.sdc"}]
     if {![dict exists $registers $role]} {
       puts "FAIL $mode: no register count with $file"
       set failed 1

@@ -1,6 +1,9 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
 design = "design.json"
 
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/esm/synth.v"
 def = "build/esm/final.def"

@@ -1,10 +1,12 @@
+# the constraints of each mode, from the folder that the configuration names:
+# constraints for the release, constraints/esm_1200 for the speed grade
 [[mode]]
 name = "func"
-sdc = ["constraints/esm_func.sdc"]
+sdc = ["$constraints/esm_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/esm_shift.sdc"]
+sdc = ["$constraints/esm_shift.sdc"]
 
 # ports whose budgets the specification leaves open
 [[timing.port]]

@@ -1,6 +1,9 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
 design = "build/esm_counter_clear/design.json"
 
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/esm_counter_clear/synth.v"
 def = "build/esm_counter_clear/final.def"

@@ -1,6 +1,9 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
 design = "build/esm_counter_clear/design.json"
 
+[vars]
+constraints = "constraints"
+
 # The function is that of release 1.1, so its synthesis stands.
 [files]
 synth = "build/esm_counter_clear/synth.v"

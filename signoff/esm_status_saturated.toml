@@ -1,6 +1,9 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
 design = "build/esm_status_saturated/design.json"
 
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/esm_status_saturated/synth.v"
 def = "build/esm_status_saturated/final.def"

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Deliberate test bug: one east stream pin of the abstract LEF is moved up by
-one routing track of its layer, so that it no longer faces its west twin."""
+one routing track of its layer, so that it no longer faces its west twin.
+Usage: move_east_pin.py [LEF]   (default build/esm/views/esm.lef)"""
 
 import os
 import re
 import sys
 
-LEF = "build/esm/views/esm.lef"
+LEF = sys.argv[1] if len(sys.argv) > 1 else "build/esm/views/esm.lef"
 PIN = "ing_out_data[5]"
 TECH = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef/asap7_tech_1x_201209.lef")
 

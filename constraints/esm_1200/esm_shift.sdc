@@ -1,0 +1,1 @@
+../esm_shift.sdc
