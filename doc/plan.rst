@@ -325,3 +325,147 @@ stage starts from build/esm/eco.odb, and build/esm/eco.rpt lists every change
 with the figures before and after. Note that a hold repair also pads endpoints
 that already meet the margin, so a few failing endpoints can bring in over a
 thousand hold buffers, about 0.6% of the cell area.
+
+Speed grade esm_1200
+--------------------
+
+Release 1.3 adds a second speed grade of the block: the function of release
+1.2 (the release RTL with both ECO patches) closed with ``clk`` at 1.2 GHz
+(833 ps) at SS, in the die, pin order and pin positions of release 1.2.
+Every other target stands. This section is the plan for it, made from the
+grade's own synthesis at 833 ps placed on the release floorplan by the
+release flow, with the flow's SLVT swap turned off (``SLVT_ROUNDS=0``), so
+that the placement shows what the logic alone gives.
+
+Where the placement stands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 833 ps gave 42,797 cells (15,613 um2 with the SRAMs; release
+1.2's synthesis at 943 ps gave 15,428 um2), and placement 45,638 placed
+cells at the release's utilization. ``scripts/plan_paths.tcl`` times the
+placement at SS on placement estimates with ideal clocks, the constraints'
+uncertainty and the 5% derates; its whole output is in
+runs/plan_1200_paths.txt. Of 31,034 ``clk`` endpoints, 35 fail, and 36 more
+are within 25 ps:
+
+================  =========
+Slack, ps         Endpoints
+================  =========
+-150 to -100      3
+-100 to -75       3
+-75 to -50        5
+-50 to -25        11
+-25 to 0          13
+0 to 25           36
+25 to 50          193
+50 to 100         465
+100 to 200        1,866
+above 200         28,439
+================  =========
+
+=================================  =======  ============
+Unit of the endpoint               Failing  Within 25 ps
+=================================  =======  ============
+Gram, lane 2 (``g_lane[2]``)       27       32
+Gram, cross terms                  6        10
+Gram, lane 1                       2        9
+Gram, lane 0                       0        1
+EESM                               0        11
+Inversion                          0        7
+Ingest                             0        1
+=================================  =======  ============
+
+All failing paths are in the Gram unit. The worst 13 end on the 24-bit
+products of lane 2 (-128.1 to -48.8 ps), from the operand registers
+``u_gram/lane_j`` (and ``lane_i``) through 18 to 23 cells of the multiplier:
+``lane_j[51]`` to ``g_lane[2].u_lane/product_qi[22]`` is 21 cells and 881 ps
+against 753 ps required. The next ones are the cross terms
+``u_gram/cross_im[24..31]``, fed by lane 2's products (-45 to -18 ps). The
+paths are long in wire, not only in logic: the last two cells of the worst
+one drive 17.9 and 14.6 fF, and lane 2's 96 product registers lie spread
+over 84 um by 95 um (x 28 to 112 um, y 120 to 215 um), while those of lanes
+0, 1 and 3 lie within about 25 um by 40 um, beside the cross-term registers
+(x 102 to 112 um). The operand registers ``lane_i``, ``lane_j`` and
+``operand`` feed all four lanes and span the same 100 um, so the placer
+pulls lane 2 towards the operands at the west of the Gram region. No path
+through an SRAM comes near: the worst, from ``u_sequencer/slot_active`` into
+the chip enables of the vector store, has +118.6 ps on the SRAMs'
+typical-only views with their doubled derate.
+
+The plan
+~~~~~~~~
+
+*SLVT.* The release flow's own rule serves unchanged: after detailed
+placement, each round swaps every LVT or RVT cell on the paths that still
+fail for its SLVT twin, up to 25% of the cells (flow/place.tcl). On this
+placement that takes the cones of the 35 failing ends, the Gram unit's lane
+2 multipliers and cross terms, with a few cells of lane 1: the plan counts
+900 cells on all paths within 25 ps of failing (2.0% of the logic cells), and
+the swap takes about 400 (under 1%), far below the cap of 25% (about 11,400
+cells). No other unit's cells go to SLVT; the EESM, inversion and
+floating-point cones keep LVT and RVT, since none of them fails at
+placement.
+
+*Sizing.* The flow's repair after the tree and at global route sizes and
+buffers to the flow's 10 ps margins as in the release, and may swap LVT and
+RVT; SLVT stays barred from every repair (``DONT_USE_CELLS``).
+
+*Placement bounds.* Lane 2's spread costs wire on the worst paths, but the
+failing ends are few (35) and the swap and the repair reach them. A region
+for lane 2 would also bind its operand registers, which the other lanes
+share, so none is set for the first layout. If the routed layout still
+misses on lane 2's products, a region around the Gram unit's lanes and
+cross-term registers (x 95 to 125 um, y 120 to 170 um) is the next step.
+
+*Clock tree.* Unchanged: the release's settings (``-max_skew 40``, BUFx12f
+root, M5 wire values for the tree), with no useful skew. The trial tree
+below had 231.9 to 261.3 ps of latency at SS and 29.4 ps of skew, inside the
+caps of 350 and 80 ps, and the failing ends are not in one place of the tree
+that a skew could serve without taking the same time from the next stage
+(the products feed the cross terms one cycle later).
+
+*Outline, macros and pins.* Unchanged: the release die and macro places,
+and the pins at release 1.2's positions (flow/pins.tcl places them from the
+die and the grid alone; ``make check-pin-places`` compares them with
+flow/esm_1_2_pins.txt, written from release 1.2's abstract).
+
+*Power and drop.* Power goes up with the clock: the sign-off power of a
+trial route of this placement (no SLVT, below) is 77.8 mW against 67.7 mW
+for release 1.2 (+15%: the SRAMs' specified powers scale by 1.2 / 1.06, the
+logic's switching with the clock). The drop on the worst rail at each phase
+of the assumed M8 grid, on that trial route:
+
+=======  =======  =======
+Phase    VDD      VSS
+=======  =======  =======
+0        0.77%    (VDD)
+0.25     1.26%    0.96%
+0.5      1.61%    1.42%
+0.75     1.91%    1.75%
+0.79     1.95%    1.79%
+0.92     0.48%    1.94%
+=======  =======  =======
+
+(At phase 0 the sign-off run gives the worst rail only.) The worst point
+is the MCS SRAM at the top of the core in every phase, as at 1.06 GHz
+(1.72% at phase 0.79 in release 1.2), and the worst phase stays within 2%,
+by 0.05 points. The grid stays as it is: the M7 pairs every 2.7 um over the
+MCS SRAM already carry its current, and the next step, M7 pairs every
+1.35 um there or the SRAM moved down from the top edge, would change the
+floorplan's structure, which the figures do not call for. The thin margin is
+an open point of the grade: ``make grade-grid-phases`` judges every phase on
+each routed layout of the grade, and a layout over 2% at any phase fails.
+
+*Trial route.* Before this plan was written, the placement above was routed
+once through the release flow with the SLVT swap off, to read the drop at
+1.2 GHz and the timing after repair. Sign-off's partial run on it gave
++28.0 ps of setup at SS and +8.9 ps of hold at FF (router extraction +22.3
+ps), with no SLVT cell: the repair closed the 128 ps of the placement by
+sizing, buffering and LVT. The same flow with the SLVT swap on gave +30.2 ps
+on the router's extraction with 381 SLVT cells (0.8%).
+
+*RTL.* No RTL change is needed. Should a later release need margin on the
+Gram unit, the lane multipliers (``esm_gram_lane``, the 12 by 12 bit product
+stage, one cycle) could take a second pipeline stage; the products feed the
+cross terms one cycle later, which would add one cycle to the Gram unit's
+latency but not to its rate.
