@@ -270,6 +270,13 @@ picture: $(PICTURE_DEF)
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	convert $(basename $<)_full.png -draw "$$(cat $(basename $<)_bands.mvg)" -resize 360x -colors 64 $(basename $<).png
 
+# the timing picture of the placement for planning (runs/plan_1200_paths.txt
+# came from the grade's placement with SLVT_ROUNDS=0)
+.PHONY: plan-paths
+plan-paths: $(BUILD)/placed.odb
+	ODB=$(abspath $<) SDC=$(FLOW_SDC) OUT=$(BUILD)/plan_paths.txt $(PNR) scripts/plan_paths.tcl
+	cat $(BUILD)/plan_paths.txt
+
 # shift through every chain of the placed netlist
 SCAN_NETLIST = $(BUILD)/placed.v
 
@@ -472,9 +479,10 @@ fix-signoff: fix-final
 	$(FIX_MAKE) signoff-layout
 
 # The speed grade's stages, run in its own folder; grade-signoff signs off
-# its final layout as signoff-layout does the others.
+# its final layout as signoff-layout does the others, and judges the drop at
+# the other phases of the assumed M8 grid.
 GRADE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
-  check-floorplan handshake-check own-checks equiv
+  check-floorplan handshake-check own-checks equiv plan-paths
 .PHONY: grade-patch grade-signoff $(addprefix grade-,$(GRADE_STAGES))
 
 grade-patch: $(GRADE_BUILD)/rtl.f
@@ -482,7 +490,10 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_BUILD)/rtl.f
 	$(GRADE_MAKE) $*
 grade-signoff: $(GRADE_BUILD)/rtl.f
 	$(GRADE_MAKE) final
-	$(GRADE_MAKE) signoff-layout
+	status=0; \
+	$(GRADE_MAKE) signoff-layout || status=1; \
+	$(GRADE_MAKE) grid-phases || status=1; \
+	exit $$status
 
 # the worst paths through the spares that the metal-only change uses
 fix-paths:
@@ -573,10 +584,11 @@ $(SPARES_BUILD)/routed.odb $(SPARES_BUILD)/routed.def $(SPARES_BUILD)/spares.rpt
 
 # The speed grade: both patches on a copy of its own, with clk at 833 ps in
 # its design file
-$(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+$(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py constraints/$(GRADE_NAME)/esm_flow.sdc \
+  $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 
 $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
-	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833)
+	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833 flow_sdc=constraints/$(GRADE_NAME)/esm_flow.sdc)
 
 # The change in metal: both patches on a copy, the release's synthesis of
 # that RTL for the equivalence checks, and the spare layout rewired.
