@@ -50,3 +50,19 @@ command = "make check-pin-places AS_BUILT=1 BUILD=build/esm_1200"
 says = "FAIL pin places: ing_out_data[5] is at"
 release = true
 needs = ["build/esm_1200/views/esm.lef"]
+
+[[fault]]
+name = "grade_slvt_past_limit"
+build = "python3 tests/faults/swap_to_slvt.py build/esm_1200/final.def"
+command = "make check-slvt AS_BUILT=1 BUILD=build/esm_1200"
+says = "FAIL SLVT: "
+release = true
+needs = ["build/esm_1200/final.def"]
+
+[[fault]]
+name = "grade_spare_group_removed"
+build = "python3 tests/faults/remove_spare_group.py build/esm_1200/final.def"
+command = "make check-spares AS_BUILT=1 BUILD=build/esm_1200"
+says = "FAIL spares: largest distance"
+release = true
+needs = ["build/esm_1200/final.def"]

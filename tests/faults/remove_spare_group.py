@@ -3,7 +3,8 @@
 the final DEF of the spare-cell release. That is the complete group whose
 loss raises the largest distance from a logic cell to its nearest group the
 most. Its components go, their pins leave the nets, and so does every net
-left with no pin."""
+left with no pin.
+Usage: remove_spare_group.py [DEF]   (default build/esm_spares/final.def)"""
 
 import re
 import sys
@@ -11,7 +12,7 @@ import sys
 sys.path.insert(0, "scripts")
 import spare_distance  # noqa: E402
 
-DEF = "build/esm_spares/final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/esm_spares/final.def"
 SPARE_SET = "eco/spares/spare_set.txt"
 
 try:

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Deliberate test bug: every third logic cell of the final DEF is swapped to
 its SLVT twin, a third of the logic against the limit of a quarter. Fill and
-tap cells keep their flavor."""
+tap cells keep their flavor.
+Usage: swap_to_slvt.py [DEF]   (default build/esm/final.def)"""
 
 import re
+import sys
 
-DEF = "build/esm/final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/esm/final.def"
 
 with open(DEF) as handle:
     text = handle.read()
