@@ -397,7 +397,7 @@ signoff-layout: $(FINAL)
 
 # current of each M7 strap, from the last sign-off's drop analysis
 strap-current:
-	python3 scripts/strap_current.py build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv
+	python3 scripts/strap_current.py build/signoff/$(SIGNOFF_NAME)/ir/VDD.current.csv build/signoff/$(SIGNOFF_NAME)/ir/VSS.current.csv
 
 # The drop with the chip's assumed M8 grid moved south by a quarter, a half
 # and three quarters of its pitch, on the final layout. Past 0.80 the
@@ -482,7 +482,8 @@ fix-signoff: fix-final
 # its final layout as signoff-layout does the others, and judges the drop at
 # the other phases of the assumed M8 grid.
 GRADE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
-  check-floorplan handshake-check own-checks equiv plan-paths
+  check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
+  check-liberty check-sources check-spares check-pin-places xprop row-bench strap-current
 .PHONY: grade-patch grade-signoff $(addprefix grade-,$(GRADE_STAGES))
 
 grade-patch: $(GRADE_BUILD)/rtl.f

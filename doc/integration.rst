@@ -184,6 +184,47 @@ register chosen among those 917. With it the worst shift hold slack read
 22.669 ps at SS and 5.336 ps at FF, where the project's constraints give
 19.959 and 6.623 ps, as the current file does.
 
+Release 1.3 adds the 1.2 GHz speed grade, whose set ``make grade-views``
+writes into build/esm_1200/views/, checked against the grade's own sign-off
+run (build/signoff/esm_1200/report.json). It is the function of release 1.2
+laid out again from its own synthesis at 833 ps, and holds the same files.
+Its netlist, DEF, GDS, SPEF and Liberty are its own, and none of them mixes
+with the release 1.2 set. The cell is still named ``esm``.
+
+At the boundary the two grades agree where a slot of the row needs it and
+differ in timing and power:
+
+* Outline, pin order and pin shapes are those of release 1.2: the pin list
+  (esm_pins.txt) is byte-identical, and ``make grade-check-pin-places``
+  compares every signal pin's layer and rectangle and the outline with
+  flow/esm_1_2_pins.txt, written from release 1.2's abstract. The M7
+  supply straps, and so the supply pins, stand where they stand in release
+  1.2. The grade's esm.lef differs from 1.2's only in two obstructions over
+  the whole die on the SLVT implant layers (SLVTN, SLVTP), which its 177
+  SLVT cells bring.
+* The Liberty views are the grade's: ``clk`` at 833 ps, and on the stream
+  path that binds between two copies the clock-to-output at SS is 469.8 ps
+  (``ing_out_data[0]``) against 510.2 ps (``ing_out_tag[7]``) in release
+  1.2, since the grade's output cones are faster. Between two copies of the
+  grade at 833 ps the stream paths keep 326.4 ps of setup slack at SS and
+  101.4 ps of hold slack at FF (``make grade-check-ports``). The AHB-Lite
+  port is timed on ``hclk`` at 400 MHz as before.
+* Power on the sign-off workload at TT is 78.3 mW against 67.7 mW (the SRAM
+  powers that the specification states, scaled by 1.2 / 1.06, and the
+  logic's switching at the faster clock); leakage is 1.06 against 1.05 mW.
+  Each M7 strap passes up to 10.0 mA (VDD at x = 3.8 um) where release 1.2's
+  passed up to 9.0 mA, 112 mA in all on each rail. The drop on the assumed
+  M8 grid reads 0.77% at phase 0 and up to 1.95% at the worst phase, against
+  1.72% for release 1.2, so the chip's M8 and M9 grid has less room above
+  the grade: judge the chip's grid drop against 2% less 1.95% where a row of
+  the grade stands.
+
+A row holds one grade. The stream paths between neighbours are timed only
+between copies of the same grade (a release 1.2 block, run at 1.2 GHz, would
+miss its own setup), and the row's ``clk`` is one clock at the grade's
+period. Integration picks the grade for the whole row and takes all eight
+copies' views from one set.
+
 Abutment
 --------
 

@@ -26,3 +26,7 @@ fix_record,f7740c8,sign-off of the metal-only change (record run),21.4,0,7.5,,0,
 drc_draws_1_2,5790509,DRC on release 1.2 with seeds 1 to 3 on the spare layout (141 of 330 windows) and seeds 1 to 7 on the SATURATED layout (180 of 330 windows),,,,,0,
 release_1_2,4f60fff,sign-off of releases 1.0 and 1.1 and both layouts of 1.2 (release bars),21.4,0,7.5,,0,7765.6
 grid_phases_1_2,288008f,drop at five phases of the assumed M8 grid on the SATURATED layout (worst 1.72% at 0.79),,,,,,
+grade_plan_place,9226c21,grade synthesis and placement at 833 ps without the SLVT swap (plan),-128.1,-1472.3,-12.5,,not routed,
+grade_trial_noslvt,9226c21,grade trial route without SLVT (partial sign-off: slack and drop),28.0,0,8.9,0,,
+grade_record,bc2c7aa,sign-off of the grade (record run),35.3,0,8.1,0,0,8060.3
+grade_grid_phases,0e5ec6a,drop at five phases of the assumed M8 grid on the grade (worst 1.95% at 0.79),,,,,,
