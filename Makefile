@@ -297,6 +297,11 @@ check-clock: $(if $(AS_BUILT),,$(BUILD)/final.def) $(foreach corner,SS FF,$(SIGN
 check-slvt: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/slvt_share.py $(BUILD)/final.def
 
+# the units whose ends each SLVT cell drives, against the plan's cones
+.PHONY: slvt-units
+slvt-units: $(BUILD)/final.def
+	DEF=$< $(PNR) scripts/slvt_units.tcl
+
 check-ports: $(if $(AS_BUILT),,$(VIEW_FILES))
 	python3 scripts/port_budget.py $(VIEWS) $(PERIOD_PS)
 
@@ -483,7 +488,7 @@ fix-signoff: fix-final
 # the other phases of the assumed M8 grid.
 GRADE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
   check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
-  check-liberty check-sources check-spares check-pin-places xprop row-bench strap-current
+  check-liberty check-sources check-spares check-pin-places xprop row-bench strap-current slvt-units
 .PHONY: grade-patch grade-signoff $(addprefix grade-,$(GRADE_STAGES))
 
 grade-patch: $(GRADE_BUILD)/rtl.f

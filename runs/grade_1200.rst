@@ -120,3 +120,43 @@ Phase    VDD         VSS
 All pass the 2% limit; the margin at phase 0.79 is 0.05 points (phase 0 from
 grade_record).
 
+grade_slvt_units: where the SLVT cells act
+------------------------------------------
+
+``make grade-slvt-units`` (scripts/slvt_units.tcl, after the sign-off)
+follows the fan-out of each SLVT cell of the layout through combinational
+cells to the registers, SRAM pins and ports that end it. All 177 drive ends
+in the Gram unit, the cones that the plan gave SLVT: 143 only lane 2's
+products, 14 only lane 1's, 6 only the Gram unit's own registers (cross
+terms and operands), 9 lane 2's products and those registers, 1 lane 1's and
+those registers, and 1 the products of all four lanes. Three also reach an
+end outside the unit, through logic that it shares: one the inversion unit,
+and two the vector store.
+
+grade_drc_draws: further DRC draws on the grade
+-----------------------------------------------
+
+The sign-off of the grade ran the DRC deck on 66 of the die's 330 windows.
+Seeds 1 to 3 of the draw ran on the same layout (final DEF
+6c902359e550f640, GDS ab93fd25dee2349b), one at a time, with 3 cores at low
+priority while the release run went on, each into a folder outside build/::
+
+  signoff run signoff/esm_1200.toml --only drc --seed N -j 3 --out OUT/grade_drc_N      (N = 1 to 3)
+
+The checksums of the final DEF and GDS were the same before and after.
+scripts/drc_windows.py found the square of each window cut (the square of
+the 15 by 22 grid over the die, grown by 0.6 um, that the most of the cut's
+shapes touch):
+
+=======  =======  ===  =====  ==========  =============  =======  =======
+Seed     Windows  New  Union  Violations  Stock markers  Verdict  Minutes
+=======  =======  ===  =====  ==========  =============  =======  =======
+default  66       66   66     none        45,506         pass     10.0
+1        66       41   107    none        46,384         pass     19.1
+2        66       27   134    none        46,071         pass     12.4
+3        66       19   153    none        46,933         pass     11.8
+=======  =======  ===  =====  ==========  =============  =======  =======
+
+No draw found a violation beyond the rules that stock blocks break; 177 of
+the 330 windows of the grade are still unchecked.
+
