@@ -137,13 +137,15 @@ grade_drc_draws: further DRC draws on the grade
 -----------------------------------------------
 
 The sign-off of the grade ran the DRC deck on 66 of the die's 330 windows.
-Seeds 1 to 3 of the draw ran on the same layout (final DEF
+Seeds 1 to 6 of the draw ran on the same layout (final DEF
 6c902359e550f640, GDS ab93fd25dee2349b), one at a time, with 3 cores at low
 priority while the release run went on, each into a folder outside build/::
 
-  signoff run signoff/esm_1200.toml --only drc --seed N -j 3 --out OUT/grade_drc_N      (N = 1 to 3)
+  signoff run signoff/esm_1200.toml --only drc --seed N -j 3 --out OUT/grade_drc_N      (N = 1 to 6)
 
-The checksums of the final DEF and GDS were the same before and after.
+Seeds 1 to 3 started at b8d1ee6 and seeds 4 to 6 at a1ad943; the layout
+is that of bc2c7aa. The checksums of the final DEF and GDS were the same
+before and after both series.
 scripts/drc_windows.py found the square of each window cut (the square of
 the 15 by 22 grid over the die, grown by 0.6 um, that the most of the cut's
 shapes touch):
@@ -155,8 +157,11 @@ default  66       66   66     none        45,506         pass     10.0
 1        66       41   107    none        46,384         pass     19.1
 2        66       27   134    none        46,071         pass     12.4
 3        66       19   153    none        46,933         pass     11.8
+4        66       14   167    none        45,395         pass     14.6
+5        66       8    175    none        45,011         pass     11.8
+6        66       8    183    none        47,407         pass     17.5
 =======  =======  ===  =====  ==========  =============  =======  =======
 
-No draw found a violation beyond the rules that stock blocks break; 177 of
+No draw found a violation beyond the rules that stock blocks break; 147 of
 the 330 windows of the grade are still unchecked.
 
