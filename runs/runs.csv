@@ -31,3 +31,4 @@ grade_trial_noslvt,9226c21,grade trial route without SLVT (partial sign-off: sla
 grade_record,bc2c7aa,sign-off of the grade (record run),35.3,0,8.1,0,0,8060.3
 grade_grid_phases,0e5ec6a,drop at five phases of the assumed M8 grid on the grade (worst 1.95% at 0.79),,,,,,
 grade_drc_draws,b8d1ee6,DRC on the grade with seeds 1 to 6 (183 of 330 windows),,,,,0,
+release_1_3,6c26671,sign-off of releases 1.0 to 1.2 and the 1.2 GHz grade (release bars),35.3,0,8.1,,0,8060.3
