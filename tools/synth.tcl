@@ -60,8 +60,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_flatten_separator /
 
+# The SDC reads only below its own folder and those named here: sign-off's
+# helper, and the folder of the design file that gives clk's period.
 set_thread_count 8
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(ESM_DESIGN)] $sdc
 
 synthesize -effort high -stages $stages
 report_results

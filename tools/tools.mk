@@ -8,6 +8,12 @@ EQUIV_EXE := eqcheck
 # synthesis: NETLIST FILE_LIST SDC STAGES_DIR
 SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
 
+# An SDC line that gatesyn can't run is only a warning (SDC-002), and the
+# run goes on without it. A log that holds one fails, and its netlist is
+# removed: LOG NETLIST
+synth_constraints_read = if grep '\[SDC-002\]' $(1); then \
+  rm -f $(2); echo "FAIL synthesis: an SDC line did not run, see $(1)"; exit 1; fi
+
 # the stock flow, with the router in place of OpenROAD; ORFS_IN takes the
 # work folder and the netlist
 ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -77,5 +83,6 @@ unit-cells:
 	mkdir -p $(BUILD)/units
 	KEEP_UNITS="$(UNITS)" $(SYNTHESIZE) $(BUILD)/units/esm.v $(RTL_LIST) constraints/esm_flow.sdc \
 	  $(BUILD)/units/stages > $(BUILD)/units/synth.log 2>&1
+	$(call synth_constraints_read,$(BUILD)/units/synth.log,$(BUILD)/units/esm.v)
 	awk '/^=== .* ===$$/ { module = $$2 } / cells$$/ && module != "" { print module, $$1; module = "" }' \
 	  $(BUILD)/units/synth.log | tee $(BUILD)/units/cells.txt
