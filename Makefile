@@ -21,7 +21,8 @@ SPARES_NAME = $(DESIGN)_spares
 SPARES_BUILD = build/$(SPARES_NAME)
 SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/$(DESIGN)/base
 SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) SIGNOFF_NAME=$(SPARES_NAME) \
-  RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f TIMING_ECO= EXTRA_CHECKS=check-spares
+  RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f DESIGN_FILE=$(ECO_BUILD)/design.json \
+  TIMING_ECO= EXTRA_CHECKS=check-spares
 SPARE_SET = eco/spares/spare_set.txt
 SPARE_COVER = 31
 SPARE_CONTROL = 6
@@ -38,26 +39,32 @@ FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) SIGNOFF_NAME=$(FIX_NA
 
 # Release 1.3: the 1.2 GHz speed grade of release 1.2's function, from its
 # own synthesis of the RTL with both patches, in a folder of its own. It
-# runs the release's flow with the grade's constraints (CONSTRAINTS) and the
-# grade's settings of each stage (FLOW_GRADE, read in flow/config.mk), and
-# places the spare set of release 1.2 by the same script.
+# runs the release's flow and constraints, with clk's period from its design
+# file and the grade's settings of each stage (FLOW_GRADE, read in
+# flow/config.mk), and places the spare set of release 1.2 by the same script.
 GRADE = 1200
 GRADE_NAME = $(DESIGN)_$(GRADE)
 GRADE_BUILD = build/$(GRADE_NAME)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) \
   RTL_LIST=$(GRADE_BUILD)/rtl.f BENCH_LIST=$(GRADE_BUILD)/bench.f FLOW_GRADE=$(GRADE) \
-  CONSTRAINTS=constraints/$(GRADE_NAME) PERIOD_NS=0.833 PERIOD_PS=833 \
   EXTRA_CHECKS="check-spares check-pin-places"
 
-# the constraints of each mode, and the flow's, in CONSTRAINTS
-CONSTRAINTS = constraints
-FLOW_SDC = $(CONSTRAINTS)/esm_flow.sdc
-PERIOD_NS = 0.943
-PERIOD_PS = 943
+# Every configuration reads the constraints in constraints/. They take clk's
+# period, and the bounds of one period, from the design file that ESM_DESIGN
+# names. That is the one in the build folder where the folder has its own,
+# as the patched copies do, and the project's otherwise.
+FLOW_SDC = constraints/esm_flow.sdc
+DESIGN_FILE = $(firstword $(wildcard $(BUILD)/design.json) design.json)
+export ESM_DESIGN = $(abspath $(DESIGN_FILE))
 FLOW_GRADE =
-export ESM_FLOW_SDC = $(FLOW_SDC)
 export ESM_GRADE = $(FLOW_GRADE)
-export ESM_CONSTRAINTS = $(CONSTRAINTS)
+
+# clk's period from the design file, times the factor given (1 for ns, 1000
+# for ps); a shell command that fails where the file gives no single period
+clk_period = python3 -c 'import json, sys; \
+  periods = [clock.get("period_ns") for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]; \
+  sys.exit(sys.argv[1] + ": no single period_ns for clk") if len(periods) != 1 or periods[0] is None else None; \
+  print("%g" % (periods[0] * $(1)))' $(DESIGN_FILE)
 
 RELEASE_BUILD = build/$(DESIGN)
 FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD)
@@ -89,17 +96,17 @@ views: $(VIEW_FILES)
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp holds their checksums and is rewritten only when these differ.
-$(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl $(FLOW_SDC)
+$(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl $(FLOW_SDC) $(DESIGN_FILE)
 ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) $(FLOW_SDC)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) $(FLOW_SDC) $(DESIGN_FILE)
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
-$(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC)
+$(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC) $(DESIGN_FILE)
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
 $(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
 endif
 TIMING_ECO = 1
 ifneq ($(TIMING_ECO),)
-$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk $(FLOW_SDC)
+$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk $(FLOW_SDC) $(DESIGN_FILE)
 endif
 # The speed grade gets its spare cells on the repaired layout, before the
 # final stage; the release layout has none.
@@ -117,6 +124,7 @@ $(BUILD)/final.sum: $(FINAL_START) flow/config.mk
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(SYNTHESIZE) $@ $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth_stages > $(BUILD)/synth.log 2>&1
+	$(call synth_constraints_read,$(BUILD)/synth.log,$@)
 
 # the stages from floorplan to route; an ECO's folder starts from its own
 # routed layout
@@ -221,9 +229,9 @@ $(VIEWS)/esm_%.spef: $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef) $
 
 # Each Liberty view in a session of its own, timed without set_driving_cell,
 # which write_timing_model would count into every arc of the clock port.
-$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef $(CONSTRAINTS)/esm_func.sdc flow/views.tcl $(VIEW_SETTINGS)
-	$(call signed_off,$(BUILD)/final.def $(CONSTRAINTS)/esm_func.sdc)
-	sdc=$$(mktemp --suffix .sdc); grep -v '^set_driving_cell' $(CONSTRAINTS)/esm_func.sdc > $$sdc; \
+$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef constraints/esm_func.sdc flow/views.tcl $(VIEW_SETTINGS)
+	$(call signed_off,$(BUILD)/final.def constraints/esm_func.sdc)
+	sdc=$$(mktemp --suffix .sdc); grep -v '^set_driving_cell' constraints/esm_func.sdc > $$sdc; \
 	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$(abspath $(VIEWS)/esm_$*.spef) SDC=$$sdc \
 	  VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) OUT=$(abspath $@) $(PNR) flow/views.tcl; \
 	status=$$?; rm $$sdc; exit $$status
@@ -235,7 +243,7 @@ $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt &: $(BUILD)/final.odb flow/views.tcl
 
 # The plain SDC of each mode is written by sign-off's own timer, since the
 # router picks other reference registers for the port delays (tools/README.rst).
-$(VIEWS)/esm_%.sdc: $(CONSTRAINTS)/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) \
+$(VIEWS)/esm_%.sdc: constraints/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) \
     flow/views.tcl
 	$(call signed_off,$<)
 	VIEW=sdc DEF=$(abspath $(VIEWS)/esm.def) SDC=$(abspath $<) OUT=$(abspath $@) \
@@ -243,7 +251,7 @@ $(VIEWS)/esm_%.sdc: $(CONSTRAINTS)/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,s
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
 
 # both SDC files read back with the views alone, against the project's own
-$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc $(CONSTRAINTS)/esm_$(mode).sdc) \
+$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc constraints/esm_$(mode).sdc) \
     $(VIEWS)/esm.v $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) scripts/sdc_readback.tcl
 	VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/sdc_readback.tcl > $@.new 2>&1; \
 	status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
@@ -303,7 +311,7 @@ slvt-units: $(BUILD)/final.def
 	DEF=$< $(PNR) scripts/slvt_units.tcl
 
 check-ports: $(if $(AS_BUILT),,$(VIEW_FILES))
-	python3 scripts/port_budget.py $(VIEWS) $(PERIOD_PS)
+	period=$$($(call clk_period,1000)) && python3 scripts/port_budget.py $(VIEWS) $$period
 
 check-pins: $(if $(AS_BUILT),,$(VIEWS)/esm.lef $(BUILD)/final.def)
 	python3 scripts/pin_match.py $(VIEWS)/esm.lef $(BUILD)/final.def
@@ -433,8 +441,9 @@ BENCH_RUNS = workload users2 users6 edges pass_conflicts auto_frames core_reset 
 
 .PHONY: handshake-check
 handshake-check:
+	period=$$($(call clk_period,1)) || exit 1; \
 	for run in $(BENCH_RUNS); do \
-	  $(SIMULATE) -f $(BENCH_LIST) +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=$(PERIOD_NS) || exit 1; \
+	  $(SIMULATE) -f $(BENCH_LIST) +define+ESM_TB_RTL --top esm_tb +test=$$run +period_ns=$$period || exit 1; \
 	done
 
 # the row of eight blocks from random power-up states, with the power-up reset
@@ -505,6 +514,7 @@ grade-signoff: $(GRADE_BUILD)/rtl.f
 fix-paths:
 	for corner in SS FF; do \
 	  DEF=$(FIX_BUILD)/final.def SPEF_DIR=build/signoff/$(FIX_NAME)/parasitics CORNER=$$corner PREFIX=spare_ \
+	    ESM_DESIGN=$(abspath $(FIX_BUILD)/design.json) \
 	    $(PNR) scripts/eco_paths.tcl || exit 1; \
 	done
 
@@ -512,6 +522,7 @@ fix-paths:
 eco-paths:
 	for corner in SS FF; do \
 	  DEF=$(ECO_BUILD)/final.def SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics CORNER=$$corner PREFIX=eco_ \
+	    ESM_DESIGN=$(abspath $(ECO_BUILD)/design.json) \
 	    $(PNR) scripts/eco_paths.tcl || exit 1; \
 	done
 
@@ -590,11 +601,10 @@ $(SPARES_BUILD)/routed.odb $(SPARES_BUILD)/routed.def $(SPARES_BUILD)/spares.rpt
 
 # The speed grade: both patches on a copy of its own, with clk at 833 ps in
 # its design file
-$(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py constraints/$(GRADE_NAME)/esm_flow.sdc \
-  $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+$(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 
 $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
-	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833 flow_sdc=constraints/$(GRADE_NAME)/esm_flow.sdc)
+	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833)
 
 # The change in metal: both patches on a copy, the release's synthesis of
 # that RTL for the equivalence checks, and the spare layout rewired.

@@ -1,5 +1,19 @@
+# clk's period in ps, from the clocks of the configuration's design file,
+# which ESM_DESIGN names
+if {![info exists ::env(ESM_DESIGN)]} {
+  error "ESM_DESIGN does not name a design file, so clk has no period"
+}
+set design_handle [open $::env(ESM_DESIGN)]
+set design_text [read $design_handle]
+close $design_handle
+if {![regexp {\{[^{}]*"port"\s*:\s*"clk"[^{}]*\}} $design_text clk_entry]
+    || ![regexp {"period_ns"\s*:\s*([0-9.]+)[^0-9.eE]} $clk_entry -> clk_period_ns]} {
+  error "$::env(ESM_DESIGN) gives no period_ns for clk"
+}
+set clk_period [expr {round($clk_period_ns * 1000)}]
+
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -50,15 +64,20 @@ set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
 set_output_delay {*}$fabric_clock -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
-# rst_n may change at any time and is sampled by the reset synchronizer
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n may change at any time and is sampled by the reset synchronizer,
+# within one clk period
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer's first stage has no hold requirement on rst_n
 set_false_path -hold -from [get_ports rst_n]
 
 # The request and its address and data leave on one hclk edge, and the core
 # can take the data two clk edges after the first synchronizer stage samples
-# the request. One clk period keeps the data ahead of it.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# the request. That stage samples the request no sooner than the request
+# reaches it, so the data is taken at least two clk periods after it would
+# arrive with a delay equal to the request's. A bound of one clk period keeps
+# the data a whole period ahead of that edge at every clk period, and hclk's
+# period does not enter.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # only the bound above matters on a crossing, not its hold
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge and the response leave on one clk edge, and the fabric

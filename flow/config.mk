@@ -4,9 +4,8 @@ export PLATFORM = asap7
 
 # the netlist and the constraints come from the project's own synthesis
 export SYNTH_NETLIST_FILES = $(ESM_NETLIST)
-# the flow constraints of the release, or of the speed grade (ESM_FLOW_SDC)
-ESM_FLOW_SDC ?= constraints/esm_flow.sdc
-export SDC_FILE = $(DESIGN_DIR)/../$(ESM_FLOW_SDC)
+# the constraints read clk's period from the design file in ESM_DESIGN
+export SDC_FILE = $(DESIGN_DIR)/../constraints/esm_flow.sdc
 
 # slow corner; SLVT is loaded but barred until the swap after placement
 export CORNER = WC

@@ -1,8 +1,6 @@
-# openroad -exit scripts/clock_tree.tcl, from the project's root; DEF and
+# openroad -exit scripts/clock_tree.tcl, from the project's root, with
+# ESM_DESIGN (the design file whose clk period the constraints read); DEF and
 # SPEF_DIR (which holds CORNER.spef) may be set in the environment.
-
-# the folder of the constraints, constraints/esm_1200 for the speed grade
-set constraints [expr {[info exists ::env(ESM_CONSTRAINTS)] ? $::env(ESM_CONSTRAINTS) : "constraints"}]
 
 set max_latency 350.0
 set max_skew 80.0
@@ -74,7 +72,7 @@ foreach macro $macros {
 read_def $def
 
 # constraints, then parasitics
-set sdc $constraints/esm_$mode.sdc
+set sdc constraints/esm_$mode.sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """The design description of a patched copy of the project.
 
-Usage: eco_design.py SOURCE_DIR [CLOCK=PERIOD_NS ...] [flow_sdc=FILE] > design.json
+Usage: eco_design.py SOURCE_DIR [CLOCK=PERIOD_NS ...] > design.json
 
 SOURCE_DIR holds the copy, with its own design.json. Its RTL, bench, test
 data, specification and model are named in that copy; the flow settings and
 constraints stay those of the project. CLOCK=PERIOD_NS gives a clock port
-another period and target, as the 1.2 GHz speed grade does with clk=0.833,
-and flow_sdc=FILE names the flow's constraints in place of the project's.
+another period and target, as the 1.2 GHz speed grade does with clk=0.833.
+The constraints read clk's period from this file.
 """
 
 import json
@@ -22,11 +22,6 @@ def main():
     design = json.load(open(os.path.join(source, "design.json")))
     for setting in sys.argv[2:]:
         port, _, period = setting.partition("=")
-        if port == "flow_sdc":
-            if not os.path.exists(period):
-                sys.exit("eco_design: no file %s" % period)
-            design["flow"]["sdc"] = [period]
-            continue
         clocks = [clock for clock in design["clocks"] if clock["port"] == port]
         if len(clocks) != 1 or not period:
             sys.exit("eco_design: no single clock port %s, or no period in %s" % (port, setting))

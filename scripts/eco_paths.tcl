@@ -1,10 +1,8 @@
 # openroad -exit scripts/eco_paths.tcl, from the project's root, with DEF,
-# SPEF_DIR (which holds CORNER.spef), CORNER (SS or FF) and PREFIX, the name
-# that the ECO gives its new cells. It prints the worst setup (SS) or hold
-# (FF) paths of the func mode through the ECO's cells, with sign-off's 5% OCV.
-
-# the folder of the constraints, constraints/esm_1200 for the speed grade
-set constraints [expr {[info exists ::env(ESM_CONSTRAINTS)] ? $::env(ESM_CONSTRAINTS) : "constraints"}]
+# SPEF_DIR (which holds CORNER.spef), CORNER (SS or FF), PREFIX, the name
+# that the ECO gives its new cells, and ESM_DESIGN, the ECO's design file.
+# It prints the worst setup (SS) or hold (FF) paths of the func mode through
+# the ECO's cells, with sign-off's 5% OCV.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
@@ -31,7 +29,7 @@ foreach macro $macros {
 read_def $::env(DEF)
 
 set ::clock_tree_built 1
-read_sdc $constraints/esm_func.sdc
+read_sdc constraints/esm_func.sdc
 set_propagated_clock [all_clocks]
 set spef $::env(SPEF_DIR)/$corner.spef
 if {![file exists $spef]} {

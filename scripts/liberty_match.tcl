@@ -1,15 +1,13 @@
-# openroad -exit scripts/liberty_match.tcl, from the project's root; DEF,
+# openroad -exit scripts/liberty_match.tcl, from the project's root, with
+# ESM_DESIGN (the design file whose clk period the constraints read); DEF,
 # SPEF_DIR (which holds CORNER.spef) and VIEWS may be set in the environment.
-
-# the folder of the constraints, constraints/esm_1200 for the speed grade
-set constraints [expr {[info exists ::env(ESM_CONSTRAINTS)] ? $::env(ESM_CONSTRAINTS) : "constraints"}]
 
 set tolerance 19.0
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/esm/final.def"}]
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/signoff/esm/parasitics"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/esm/views"}]
-set sdc $constraints/esm_func.sdc
+set sdc constraints/esm_func.sdc
 
 # Each port is timed against one clock at a time, with a delay of 0 at the
 # port, no uncertainty and no derate, since the views carry neither. An

@@ -1,6 +1,7 @@
 # The timing picture of a placed layout, for planning: the router runs it
 # from the project's root with ODB (a placed database), SDC (the flow's
-# constraints) and OUT (a text report) in the environment.
+# constraints), ESM_DESIGN (the design file whose clk period they read) and
+# OUT (a text report) in the environment.
 #
 # It times the placement at the slow corner on placement estimates, with
 # ideal clocks and the constraints' uncertainty and derates, and writes

@@ -1,8 +1,6 @@
-# openroad -exit scripts/sdc_readback.tcl, from the project's root; VIEWS may
-# be set in the environment.
-
-# the folder of the constraints, constraints/esm_1200 for the speed grade
-set constraints [expr {[info exists ::env(ESM_CONSTRAINTS)] ? $::env(ESM_CONSTRAINTS) : "constraints"}]
+# openroad -exit scripts/sdc_readback.tcl, from the project's root, with
+# ESM_DESIGN (the design file whose clk period the constraints read); VIEWS
+# may be set in the environment.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/esm/views"}]
@@ -175,7 +173,7 @@ if {[info exists ::env(READBACK_ROLE)] && $::env(READBACK_ROLE) eq "project"} {
   read_def $views/esm.def
   read_parasitics
   set ::clock_tree_built 1
-  read_sdc $::constraints/esm_$::env(READBACK_MODE).sdc
+  read_sdc constraints/esm_$::env(READBACK_MODE).sdc
   set_propagated_clock [all_clocks]
   # the port loads set after the parasitics count only once these are read again
   read_parasitics
@@ -270,7 +268,7 @@ set failed 0
 set running 0
 set started {}
 foreach mode $modes {
-  set files [list $views/esm.def $views/esm.v $views/esm_$mode.sdc $::constraints/esm_$mode.sdc]
+  set files [list $views/esm.def $views/esm.v $views/esm_$mode.sdc constraints/esm_$mode.sdc]
   foreach corner $corners {
     lappend files $views/esm_[string tolower $corner].spef
   }
@@ -348,7 +346,7 @@ foreach mode $started {
 
   # every register clocked at its active edges, with either file
   foreach role {project handoff} {
-    set file [expr {$role eq "project" ? "$::constraints/esm_$mode.sdc" : "esm_$mode.sdc"}]
+    set file [expr {$role eq "project" ? "constraints/esm_$mode.sdc" : "esm_$mode.sdc"}]
     if {![dict exists $registers $role]} {
       puts "FAIL $mode: no register count with $file"
       set failed 1

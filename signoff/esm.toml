@@ -1,8 +1,8 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
-design = "design.json"
+design = "$design_file"
 
 [vars]
-constraints = "constraints"
+design_file = "design.json"
 
 [files]
 synth = "build/esm/synth.v"
@@ -132,7 +132,7 @@ says = "request data changed in a register handshake"
 [[fault]]
 name = "gate_test_pins_held"
 build = "python3 tests/faults/hold_gate_test_pins.py"
-command = "VIEWS=build/esm/views openroad -no_init -no_splash -exit scripts/sdc_readback.tcl"
+command = "ESM_DESIGN=design.json VIEWS=build/esm/views openroad -no_init -no_splash -exit scripts/sdc_readback.tcl"
 says = "registers have no active clock edge with esm_shift.sdc"
 release = true
 needs = ["build/esm/views/*"]

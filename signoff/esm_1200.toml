@@ -1,9 +1,9 @@
 include = ["signoff/esm_1200.limits.toml", "signoff/esm_block.toml"]
 # the RTL of release 1.2 (both patches on a copy) with clk at 833 ps
-design = "build/esm_1200/design.json"
+design = "$design_file"
 
 [vars]
-constraints = "constraints/esm_1200"
+design_file = "build/esm_1200/design.json"
 
 [files]
 synth = "build/esm_1200/synth.v"

@@ -1,12 +1,14 @@
-# the constraints of each mode, from the folder that the configuration names:
-# constraints for the release, constraints/esm_1200 for the speed grade
+# The constraints of each mode, which every configuration shares. They take
+# clk's period from the configuration's design file, named in its [vars].
 [[mode]]
 name = "func"
-sdc = ["$constraints/esm_func.sdc"]
+sdc = ["constraints/esm_func.sdc"]
+vars = { ESM_DESIGN = "$design_file" }
 
 [[mode]]
 name = "shift"
-sdc = ["$constraints/esm_shift.sdc"]
+sdc = ["constraints/esm_shift.sdc"]
+vars = { ESM_DESIGN = "$design_file" }
 
 # ports whose budgets the specification leaves open
 [[timing.port]]

@@ -1,8 +1,8 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
-design = "build/esm_counter_clear/design.json"
+design = "$design_file"
 
 [vars]
-constraints = "constraints"
+design_file = "build/esm_counter_clear/design.json"
 
 [files]
 synth = "build/esm_counter_clear/synth.v"

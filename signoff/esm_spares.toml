@@ -1,8 +1,8 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
-design = "build/esm_counter_clear/design.json"
+design = "$design_file"
 
 [vars]
-constraints = "constraints"
+design_file = "build/esm_counter_clear/design.json"
 
 # The function is that of release 1.1, so its synthesis stands.
 [files]

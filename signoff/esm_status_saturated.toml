@@ -1,8 +1,8 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
-design = "build/esm_status_saturated/design.json"
+design = "$design_file"
 
 [vars]
-constraints = "constraints"
+design_file = "build/esm_status_saturated/design.json"
 
 [files]
 synth = "build/esm_status_saturated/synth.v"

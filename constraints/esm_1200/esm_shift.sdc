@@ -1,1 +1,0 @@
-../esm_shift.sdc
