@@ -209,6 +209,10 @@ differ in timing and power:
   grade at 833 ps the stream paths keep 326.4 ps of setup slack at SS and
   101.4 ps of hold slack at FF (``make grade-check-ports``). The AHB-Lite
   port is timed on ``hclk`` at 400 MHz as before.
+* The SDC files are written from the release's constraints, which take
+  ``clk``'s period from the grade's design file. esm_func.sdc therefore
+  holds ``clk`` at 833 ps and bounds ``rst_n`` and the ``hclk`` to ``clk``
+  crossing at one period (833 ps). The shift constraints are the release's.
 * Power on the sign-off workload at TT is 78.3 mW against 67.7 mW (the SRAM
   powers that the specification states, scaled by 1.2 / 1.06, and the
   logic's switching at the faster clock); leakage is 1.06 against 1.05 mW.

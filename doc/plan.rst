@@ -417,6 +417,15 @@ share, so none is set for the first layout. If the routed layout still
 misses on lane 2's products, a region around the Gram unit's lanes and
 cross-term registers (x 95 to 125 um, y 120 to 170 um) is the next step.
 
+*Constraints.* The grade reads the release's constraints, which take
+``clk``'s period from the configuration's design file
+(build/esm_1200/design.json, written with ``clk`` at 0.833 ns). The bound on ``rst_n`` and the one from
+``hclk`` to ``clk`` are one ``clk`` period, as in the release (see Clocks),
+so both are 833 ps here. The data of the register handshake then still has
+two periods (1,666 ps) from the first synchronizer stage, and the bound
+keeps it a whole period ahead. Everything else, the shift mode included, is
+the release's.
+
 *Clock tree.* Unchanged: the release's settings (``-max_skew 40``, BUFx12f
 root, M5 wire values for the tree), with no useful skew. The trial tree
 below had 231.9 to 261.3 ps of latency at SS and 29.4 ps of skew, inside the
