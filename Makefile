@@ -229,8 +229,9 @@ $(VIEWS)/esm_%.spef: $(foreach corner,SS TT FF,$(SIGNOFF_SPEF)/$(corner).spef) $
 
 # Each Liberty view in a session of its own, timed without set_driving_cell,
 # which write_timing_model would count into every arc of the clock port.
-$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef constraints/esm_func.sdc flow/views.tcl $(VIEW_SETTINGS)
-	$(call signed_off,$(BUILD)/final.def constraints/esm_func.sdc)
+$(VIEWS)/esm_%.lib: $(BUILD)/final.odb $(VIEWS)/esm_%.spef constraints/esm_func.sdc $(DESIGN_FILE) flow/views.tcl \
+    $(VIEW_SETTINGS)
+	$(call signed_off,$(BUILD)/final.def constraints/esm_func.sdc $(DESIGN_FILE))
 	sdc=$$(mktemp --suffix .sdc); grep -v '^set_driving_cell' constraints/esm_func.sdc > $$sdc; \
 	VIEW=$* ODB=$(abspath $(BUILD)/final.odb) SPEF=$(abspath $(VIEWS)/esm_$*.spef) SDC=$$sdc \
 	  VIEW_SETTINGS=$(abspath $(VIEW_SETTINGS)) OUT=$(abspath $@) $(PNR) flow/views.tcl; \
@@ -244,14 +245,14 @@ $(VIEWS)/esm.lef $(VIEWS)/esm_pins.txt &: $(BUILD)/final.odb flow/views.tcl
 # The plain SDC of each mode is written by sign-off's own timer, since the
 # router picks other reference registers for the port delays (tools/README.rst).
 $(VIEWS)/esm_%.sdc: constraints/esm_%.sdc $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) \
-    flow/views.tcl
-	$(call signed_off,$<)
+    $(DESIGN_FILE) flow/views.tcl
+	$(call signed_off,$< $(DESIGN_FILE))
 	VIEW=sdc DEF=$(abspath $(VIEWS)/esm.def) SDC=$(abspath $<) OUT=$(abspath $@) \
 	  SPEF="$(foreach corner,ss tt ff,$(abspath $(VIEWS)/esm_$(corner).spef))" \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
 
 # both SDC files read back with the views alone, against the project's own
-$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc constraints/esm_$(mode).sdc) \
+$(VIEWS)/sdc_readback.log: $(foreach mode,func shift,$(VIEWS)/esm_$(mode).sdc constraints/esm_$(mode).sdc) $(DESIGN_FILE) \
     $(VIEWS)/esm.v $(VIEWS)/esm.def $(foreach corner,ss tt ff,$(VIEWS)/esm_$(corner).spef) scripts/sdc_readback.tcl
 	VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/sdc_readback.tcl > $@.new 2>&1; \
 	status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
