@@ -28,9 +28,11 @@ export CORE_MARGIN = 1.08
 # floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_ARRANGEMENT = macros_u.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export M7_STRAPS = straps_u.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
@@ -70,3 +72,8 @@ export SETUP_SLACK_MARGIN = 10
 # detailed route. Each flavor needs its own to match its implant, and the
 # platform's decaps are left out.
 override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# the turned outline of esm_wide overrides the settings above
+ifeq ($(ESM_OUTLINE),wide)
+include $(dir $(DESIGN_CONFIG))wide.mk
+endif

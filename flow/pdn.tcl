@@ -12,13 +12,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 
-# The M7 straps carry the current of the MCS SRAM and the east stack up to
-# 21.6 um from the chip's nearest M8 strap, and M7 is no wider than 0.544 um.
-# East of x = 104 um there is a pair every 5.4 um, and over the MCS SRAM
-# every 2.7 um. With the chip's M8 grid three quarters of a pitch south, the
-# MCS SRAM read 3.07% of drop on the plain grid and 1.69% on this one.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 104.6 -number_of_straps 8
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 112.7 -number_of_straps 4
+# denser M7 over the SRAMs of the outline (M7_STRAPS)
+source [file join [file dirname [info script]] $::env(M7_STRAPS)]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
