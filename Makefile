@@ -49,6 +49,22 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GR
   CONSTRAINTS=constraints/$(GRADE_NAME) PERIOD_NS=0.833 PERIOD_PS=833 \
   EXTRA_CHECKS="check-spares check-pin-places"
 
+# Release 1.4: the derivative esm_wide, the function of release 1.2 at
+# 943 ps in the turned outline, from its own synthesis of the RTL with both
+# patches, in a folder of its own. The flow reads the outline's settings
+# (flow/wide.mk), and the spare set of release 1.2 is placed
+# by the same script.
+WIDE = wide
+WIDE_NAME = $(DESIGN)_$(WIDE)
+WIDE_BUILD = build/$(WIDE_NAME)
+WIDE_MAKE = $(MAKE) --no-print-directory BUILD=$(WIDE_BUILD) SIGNOFF_NAME=$(WIDE_NAME) \
+  RTL_LIST=$(WIDE_BUILD)/rtl.f BENCH_LIST=$(WIDE_BUILD)/bench.f \
+  EXTRA_CHECKS="check-spares check-pin-order"
+# every make in the derivative's folder, the checks of its faults included,
+# takes the turned outline
+FLOW_OUTLINE = $(if $(filter $(BUILD),$(WIDE_BUILD)),$(WIDE))
+export ESM_OUTLINE = $(FLOW_OUTLINE)
+
 # the constraints of each mode, and the flow's, in CONSTRAINTS
 CONSTRAINTS = constraints
 FLOW_SDC = $(CONSTRAINTS)/esm_flow.sdc
@@ -60,7 +76,7 @@ export ESM_GRADE = $(FLOW_GRADE)
 export ESM_CONSTRAINTS = $(CONSTRAINTS)
 
 RELEASE_BUILD = build/$(DESIGN)
-FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD)
+FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD) $(WIDE_BUILD)
 THREADS = 8
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -68,7 +84,8 @@ RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 include tools/tools.mk
 
 RTL = $(filter %.sv %.v %.svh,$(shell sed -e 's@//.*@@' $(RTL_LIST) 2>/dev/null))
-FLOORPLAN_TCL = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_u.tcl flow/macros_row.tcl flow/macro_keepouts.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/straps_u.tcl flow/straps_row.tcl flow/scan_swap.tcl
 CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach type,gds lef v def odb,$(VIEWS)/esm.$(type)) $(VIEWS)/esm_pins.txt \
@@ -91,7 +108,7 @@ views: $(VIEW_FILES)
 # each stamp holds their checksums and is rewritten only when these differ.
 $(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl $(FLOW_SDC)
 ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) $(FLOW_SDC)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk flow/wide.mk $(FLOORPLAN_TCL) $(FLOW_SDC)
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC)
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
@@ -101,10 +118,10 @@ TIMING_ECO = 1
 ifneq ($(TIMING_ECO),)
 $(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk $(FLOW_SDC)
 endif
-# The speed grade gets its spare cells on the repaired layout, before the
-# final stage; the release layout has none.
+# The speed grade and the derivative get their spare cells on the repaired
+# layout, before the final stage; the release layout has none.
 FINAL_START = $(BUILD)/eco.odb
-ifeq ($(BUILD),$(GRADE_BUILD))
+ifneq ($(filter $(BUILD),$(GRADE_BUILD) $(WIDE_BUILD)),)
 FINAL_START = $(BUILD)/spared.odb
 $(BUILD)/plan.sum: $(BUILD)/eco.def scripts/spare_plan.py
 $(BUILD)/spares.sum: $(BUILD)/plan.txt $(SPARE_SET) eco/spares/spares.tcl $(BUILD)/eco.odb flow/config.mk
@@ -184,10 +201,10 @@ $(FINAL) &: $(BUILD)/final.sum
 	$(ORFS) do-finish do-gds
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
 
-# The spare set of release 1.2 on the speed grade, by the same plan and
-# script: the groups' centres from the repaired layout, the cells in free
-# sites near them with every other cell in place.
-ifeq ($(BUILD),$(GRADE_BUILD))
+# The spare set of release 1.2 on the speed grade and the derivative, by the
+# same plan and script: the groups' centres from the repaired layout, the
+# cells in free sites near them with every other cell in place.
+ifneq ($(filter $(BUILD),$(GRADE_BUILD) $(WIDE_BUILD)),)
 $(BUILD)/plan.txt: $(BUILD)/plan.sum
 	python3 scripts/spare_plan.py --def $(BUILD)/eco.def --cover $(SPARE_COVER) --control $(SPARE_CONTROL) --out $@
 
@@ -289,7 +306,7 @@ scan-sim: $(if $(AS_BUILT),,$(SCAN_NETLIST) $(BUILD)/scan_chains.txt)
 EXTRA_CHECKS =
 OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty check-sources xprop $(EXTRA_CHECKS)
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-pin-order
 
 check-clock: $(if $(AS_BUILT),,$(BUILD)/final.def) $(foreach corner,SS FF,$(SIGNOFF_SPEF)/$(corner).spef)
 	DEF=$(BUILD)/final.def SPEF_DIR=$(SIGNOFF_SPEF) $(PNR) scripts/clock_tree.tcl
@@ -338,6 +355,11 @@ PIN_REFERENCE = flow/esm_1_2_pins.txt
 
 check-pin-places: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
 	python3 scripts/pin_places.py $(PIN_REFERENCE) $(VIEWS)/esm.lef
+
+# the derivative's outline differs, so it keeps release 1.2's pin order
+# alone: the same pins, layers and order along each edge
+check-pin-order: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
+	python3 scripts/pin_places.py --order $(PIN_REFERENCE) $(VIEWS)/esm.lef
 
 .PHONY: pin-reference
 pin-reference:
@@ -408,7 +430,10 @@ strap-current:
 # and three quarters of its pitch, on the final layout. Past 0.80 the
 # northmost VDD strap leaves the top of the block, and past 0.92 the VSS one,
 # so the phases just short of those are the worst for the SRAMs at the top.
-GRID_PHASES = 0.25 0.5 0.75 0.79 0.92
+# In the turned outline the MCS store stands at the foot of the row, 77 um
+# below phase 0's northmost VDD strap, and is farthest from a strap of either
+# net at phases 0.07 (VDD) and 0.19 (VSS).
+GRID_PHASES = 0.25 0.5 0.75 0.79 0.92 $(if $(FLOW_OUTLINE),0.07 0.19)
 GRID = $(BUILD)/grid
 
 .PHONY: grid-phases
@@ -499,6 +524,22 @@ grade-signoff: $(GRADE_BUILD)/rtl.f
 	status=0; \
 	$(GRADE_MAKE) signoff-layout || status=1; \
 	$(GRADE_MAKE) grid-phases || status=1; \
+	exit $$status
+
+# The derivative's stages, run in its own folder, as the grade's are.
+WIDE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
+  check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
+  check-liberty check-sources check-spares check-pin-order xprop row-bench strap-current slvt-units
+.PHONY: wide-patch wide-signoff $(addprefix wide-,$(WIDE_STAGES))
+
+wide-patch: $(WIDE_BUILD)/rtl.f
+$(addprefix wide-,$(WIDE_STAGES)): wide-%: $(WIDE_BUILD)/rtl.f
+	$(WIDE_MAKE) $*
+wide-signoff: $(WIDE_BUILD)/rtl.f
+	$(WIDE_MAKE) final
+	status=0; \
+	$(WIDE_MAKE) signoff-layout || status=1; \
+	$(WIDE_MAKE) grid-phases || status=1; \
 	exit $$status
 
 # the worst paths through the spares that the metal-only change uses
@@ -595,6 +636,12 @@ $(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py constraints/$(GRA
 
 $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
 	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833 flow_sdc=constraints/$(GRADE_NAME)/esm_flow.sdc)
+
+# The derivative: both patches on a copy of its own, at the release's period
+$(WIDE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+
+$(WIDE_BUILD)/rtl.f $(WIDE_BUILD)/bench.f $(WIDE_BUILD)/design.json &: $(WIDE_BUILD)/patch.sum
+	$(call apply_patches,$(WIDE_BUILD),$(FIX_PATCHES))
 
 # The change in metal: both patches on a copy, the release's synthesis of
 # that RTL for the equivalence checks, and the spare layout rewired.

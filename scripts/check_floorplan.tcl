@@ -18,14 +18,19 @@ proc fail {text} {
 }
 
 # settings of the flow
+# settings of the flow; the turned outline (ESM_OUTLINE=wide) overrides
+# some in flow/wide.mk
+set outline [expr {[info exists ::env(ESM_OUTLINE)] ? $::env(ESM_OUTLINE) : ""}]
 set settings {}
-set handle [open flow/config.mk]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file [expr {$outline eq "wide" ? {flow/config.mk flow/wide.mk} : {flow/config.mk}}] {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $handle
 }
-close $handle
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,15 +83,30 @@ proc macro {path} {
   fail "no macro $path/u_macro"
   return ""
 }
-set expected {
-  u_vector_store/u_bank0_beat0 {R180 west north}
-  u_vector_store/u_bank0_beat1 {R180 west {}}
-  u_vector_store/u_bank1_beat0 {MX east north}
-  u_vector_store/u_bank1_beat1 {MX east {}}
-  u_vector_store/u_bank0_beat2 {R180 {} north}
-  u_vector_store/u_bank1_beat2 {MX {} north}
-  u_norm_store/u_sram {R180 {} north}
-  u_mcs_store/u_sram {MX {} north}
+if {$outline eq "wide"} {
+  set expected {
+    u_vector_store/u_bank0_beat0 {R180 west north}
+    u_vector_store/u_bank1_beat0 {MX {} north}
+    u_vector_store/u_bank0_beat1 {R180 {} north}
+    u_vector_store/u_bank1_beat1 {MX {} north}
+    u_vector_store/u_bank0_beat2 {R180 {} north}
+    u_vector_store/u_bank1_beat2 {MX {} north}
+    u_norm_store/u_sram {MX east north}
+    u_mcs_store/u_sram {MX east {}}
+  }
+  set pairs {0 1 2}
+} else {
+  set expected {
+    u_vector_store/u_bank0_beat0 {R180 west north}
+    u_vector_store/u_bank0_beat1 {R180 west {}}
+    u_vector_store/u_bank1_beat0 {MX east north}
+    u_vector_store/u_bank1_beat1 {MX east {}}
+    u_vector_store/u_bank0_beat2 {R180 {} north}
+    u_vector_store/u_bank1_beat2 {MX {} north}
+    u_norm_store/u_sram {R180 {} north}
+    u_mcs_store/u_sram {MX {} north}
+  }
+  set pairs {2}
 }
 set edge_reach [expr {round(0.5 * $dbu)}]
 set boxes {}
@@ -115,16 +135,27 @@ dict for {path want} $expected {
     fail "$path has no halo"
   }
 }
-foreach {upper lower} {u_vector_store/u_bank0_beat0 u_vector_store/u_bank0_beat1 u_vector_store/u_bank1_beat0 u_vector_store/u_bank1_beat1} {
-  if {[dict exists $boxes $upper] && [dict exists $boxes $lower]
-      && [[dict get $boxes $lower] yMax] > [[dict get $boxes $upper] yMin]} {
-    fail "$lower is not below $upper"
+if {$outline ne "wide"} {
+  foreach {upper lower} {u_vector_store/u_bank0_beat0 u_vector_store/u_bank0_beat1 u_vector_store/u_bank1_beat0 u_vector_store/u_bank1_beat1} {
+    if {[dict exists $boxes $upper] && [dict exists $boxes $lower]
+        && [[dict get $boxes $lower] yMax] > [[dict get $boxes $upper] yMin]} {
+      fail "$lower is not below $upper"
+    }
+  }
+} elseif {[dict exists $boxes u_mcs_store/u_sram] && [dict exists $boxes u_vector_store/u_bank0_beat0]} {
+  # the MCS store at the foot of the row
+  set foot [[dict get $boxes u_vector_store/u_bank0_beat0] yMin]
+  if {abs([[dict get $boxes u_mcs_store/u_sram] yMin] - $foot) > $edge_reach} {
+    fail "u_mcs_store/u_sram stands [um [expr {[[dict get $boxes u_mcs_store/u_sram] yMin] - $foot}]] um above the foot of the row"
   }
 }
-if {[dict exists $boxes u_vector_store/u_bank0_beat2] && [dict exists $boxes u_vector_store/u_bank1_beat2]} {
-  set channel [um [expr {[[dict get $boxes u_vector_store/u_bank1_beat2] xMin] - [[dict get $boxes u_vector_store/u_bank0_beat2] xMax]}]]
+foreach beat $pairs {
+  set west u_vector_store/u_bank0_beat$beat
+  set east u_vector_store/u_bank1_beat$beat
+  if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
+  set channel [um [expr {[[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax]}]]
   if {$channel < 12.0 || $channel > 18.0} {
-    fail [format "the channel of the pair is %.2f um wide, not about 15" $channel]
+    fail [format "the channel of pair %d is %.2f um wide, not about 15" $beat $channel]
   }
 }
 

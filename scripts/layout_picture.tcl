@@ -18,7 +18,9 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set width 700
+# the viewer leaves out cells drawn much smaller than on the release's
+# 700 pixels across 144 um
+set width [expr {round(4.85 * [$die dx] / $dbu)}]
 set scale [expr {double($width) / [$die dx]}]
 
 # The image spans the die exactly, so a pin's place in pixels follows from

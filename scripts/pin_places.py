@@ -2,13 +2,16 @@
 """Pins of the block against those of another release, from abstract LEFs.
 
 Usage: scripts/pin_places.py REFERENCE LEF          compare; exit 1 on any difference
+       scripts/pin_places.py --order REFERENCE LEF  compare the order alone
        scripts/pin_places.py --write REFERENCE LEF  write REFERENCE from LEF
 
 REFERENCE lists the outline and every signal pin's shapes (layer and
 rectangle in microns), a line each, in the order of the pin order. The speed
 grade must fill a slot of the row of either grade, so its outline and every
 signal pin must stand exactly where they stand in the reference, on the same
-layer, with no pin added or missing.
+layer, with no pin added or missing. A block of another outline (esm_wide)
+must keep the pin order alone: on each edge the same pins, on the same
+layers, in the same order along the edge.
 """
 
 import os
@@ -60,10 +63,52 @@ def by_pin(lines):
     return pins
 
 
+def edges(lines):
+    """The signal pins of each edge in order along it, each with its layer."""
+    width, height = (float(value) for value in lines[0].split()[3:5])
+    sides = {"west": [], "east": [], "south": [], "north": []}
+    for line in lines[1:]:
+        _, name, layer, *box = line.split()
+        x0, y0, x1, y1 = (float(value) for value in box)
+        if x0 == 0.0:
+            sides["west"].append((y0, x0, name, layer))
+        elif x1 == width:
+            sides["east"].append((y0, x0, name, layer))
+        elif y0 == 0.0:
+            sides["south"].append((x0, y0, name, layer))
+        elif y1 == height:
+            sides["north"].append((x0, y0, name, layer))
+        else:
+            raise ValueError(f"{name} touches no edge of the outline")
+    return {side: [(name, layer) for *_, name, layer in sorted(pins)] for side, pins in sides.items()}
+
+
+def compare_order(lines, reference, lef_path, reference_path):
+    here, there = edges(lines), edges(reference)
+    faults = []
+    for side in ("west", "east", "south", "north"):
+        if here[side] == there[side]:
+            continue
+        for index, (mine, theirs) in enumerate(zip(here[side], there[side])):
+            if mine != theirs:
+                faults.append(f"{side} edge, pin {index}: {' on '.join(mine)} here, {' on '.join(theirs)} in the reference")
+                break
+        else:
+            faults.append(f"{side} edge: {len(here[side])} pins here, {len(there[side])} in the reference")
+    counts = ", ".join(f"{side} {len(here[side])}" for side in here)
+    print(f"pin order: {lef_path} against {reference_path} ({counts})")
+    for fault in faults:
+        print(f"FAIL pin order: {fault}")
+    if faults:
+        sys.exit(1)
+    print("ok pin order: every edge holds the reference's pins, layers and order")
+
+
 def main():
     args = sys.argv[1:]
     write = args[:1] == ["--write"]
-    if write:
+    order = args[:1] == ["--order"]
+    if write or order:
         args = args[1:]
     if len(args) != 2:
         sys.exit(__doc__.strip())
@@ -78,6 +123,9 @@ def main():
             print(f"wrote {reference_path}: {len(by_pin(lines))} pins")
             return
         reference = read_reference(reference_path)
+        if order:
+            compare_order(lines, reference, lef_path, reference_path)
+            return
         here, there = by_pin(lines), by_pin(reference)
     except (OSError, ValueError) as error:
         print(f"FAIL pin places: {error}")

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Deliberate test bug: the easternmost VDD strap on M7 is missing from the
 final DEF, so the feed points of the configuration no longer match its
-straps."""
+straps.
+Usage: drop_m7_strap.py [DEF]   (default build/esm/final.def)"""
 
 import re
 import sys
 
-DEF = "build/esm/final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/esm/final.def"
 
 with open(DEF) as handle:
     text = handle.read()

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Deliberate test bug: the MCS SRAM of the final DEF stands in R0 (N) instead
-of the plan's MX (FS), at the same place."""
+of the plan's MX (FS), at the same place.
+Usage: turn_macro.py [DEF]   (default build/esm/final.def)"""
 
 import re
 import sys
 
-DEF = "build/esm/final.def"
+DEF = sys.argv[1] if len(sys.argv) > 1 else "build/esm/final.def"
 
 with open(DEF) as handle:
     text = handle.read()
