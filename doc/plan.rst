@@ -469,3 +469,187 @@ Gram unit, the lane multipliers (``esm_gram_lane``, the 12 by 12 bit product
 stage, one cycle) could take a second pipeline stage; the products feed the
 cross terms one cycle later, which would add one cycle to the Gram unit's
 latency but not to its rate.
+
+Derivative esm_wide
+-------------------
+
+Release 1.4 adds a derivative of the block for a chip whose row of eight
+instances must be no taller than 150 um. It has the function of release 1.2
+(the release RTL with both ECO patches), closed at 943 ps, in an outline 1.5
+times as wide as tall. Every other target stands: the stream pins on the west
+and east edges in release 1.2's pin order, each east pin at exactly the
+offset, layer and shape of its west counterpart, the south pins, the clocks,
+port budgets, scan, insertion and skew, SLVT share, M1 to M7, the 2% drop at
+every phase of the assumed M8 grid and the Liberty match. The configuration
+is ``esm_wide`` (build/esm_wide), and the cell is still named ``esm``. A chip
+uses one outline.
+
+This section is the plan for the derivative. Its figures come from the
+derivative's own synthesis of the patched RTL placed and routed by the flow
+with the settings of flow/wide.mk (runs/wide_floorplan.rst, which also
+records the two arrangements tried before this one).
+
+Outline
+~~~~~~~
+
+The core keeps the release's 214.380 um, turned to the width (3,970 sites of
+0.054 um). With the 1.08 um margin the die is 216.540 um wide, so its height
+should be 144.360 um, and the core takes the whole number of rows nearest to
+144.360 − 2.16 = 142.200 um: 527 rows of 0.27 um, 142.290 um. The die is
+216.540 by 144.450 um (31,279 um², at most 31,300 in the limits), 1.4991 times
+as wide as tall (1.497 to 1.503) and 144.45 um tall (at most 150). The core
+holds 30,504 um² against the release's 30,481 um², so the release's cell
+area gives the same utilization, 55.7% on the routed trial below. The
+outline comes from ``CORE_WIDTH`` and ``DIE_ASPECT_RATIO`` in flow/wide.mk,
+read by the release's flow/floorplan.tcl.
+
+Macro row
+~~~~~~~~~
+
+Two 84 um SRAMs cannot stack in a core 142.3 um tall, so the release's U
+does not fit. All eight SRAMs stand in one row against the north edge, and
+the logic fills a band 56 um tall below the row and an area east of the
+pairs.
+
+::
+
+                               north (no pins)
+   +------+---+------+-+------+---+------+-+------+---+------+-------------+------+
+   | B0.0 |ch | B1.0 | | B0.1 |ch | B1.1 | | B0.2 |ch | B1.2 |             | norm |
+   |pins> |   | <pins| |pins> |   | <pins| |pins> |   | <pins|  EESM,      | <pins|
+   |      |   |      | |      |   |      | |      |   |      |  inversion  +------+
+   |      |   |      | |      |   |      | |      |   |      |             |      |
+   |      |   |      | |      |   |      | |      |   |      |             +------+
+   |      |   |      | |      |   |      | |      |   |      |             | MCS  |
+   +------+---+------+-+------+---+------+-+------+---+------+             +------+
+   |  read registers |   read registers |   read registers                        |
+   |  Gram lanes, inversion                                         ranker         |
+   |  ingest, norm               pass-through registers                            |
+   +---------------------------------------------------------------------------------+
+   west pins             AHB          clk          scan                   east pins
+                                   south
+
+Beat k of both banks (B0.k and B1.k) forms a facing pair, B0.k turned R180
+with its pins east and B1.k mirrored (MX) with its pins west, across a
+channel of about 15 um. The three pairs stand back to back from the west
+edge with 2 um between them. The norm and MCS stores share a column against
+the east edge, both MX with their pins west, the norm store against the north
+edge and the MCS store at the foot of the row. Every SRAM has its clock,
+address and control pins at its south end. The channels and the gaps between
+pairs are narrower than 14 um with the 2 um halos, so they hold no rows and
+carry placement blockages.
+
+=================  ==========  ===========  ==========
+SRAM               Turned      x, um        y, um
+=================  ==========  ===========  ==========
+B0.0 (bank0_beat0)  R180       1.080        59.160
+B1.0 (bank1_beat0)  MX         32.778       59.160
+B0.1 (bank0_beat1)  R180       51.516       59.160
+B1.1 (bank1_beat1)  MX         83.214       59.160
+B0.2 (bank0_beat2)  R180       101.952      59.160
+B1.2 (bank1_beat2)  MX         133.650      59.160
+norm store          MX         198.720      101.256
+MCS store           MX         200.826      59.160
+=================  ==========  ===========  ==========
+
+The pairs and their channels take 150.4 um, the column 16.7 um, and the
+logic east of the pairs is 44 um wide between halos. The read bus of each
+bank leaves its SRAMs into the channels and runs down them into the band, so
+both banks' 384 bits reach the Gram lanes without crossing a macro. The norm
+and MCS stores face the logic of the inversion and EESM units, and the
+ranker sits in the band by the east pins.
+
+The placer puts each cell where its nets are shortest, and the read bits
+near the top of a pin edge are nearer to the logic behind the next macro's
+back than to the band. So the read registers of beat k of both banks (bits
+128k to 128k+127 of ``bank0_data`` and ``bank1_data``) are held to a
+region 24 by 8.1 um in the band below channel k, in which the 256 registers
+take 48% of the area. Without the regions the first two arrangements
+overflowed M6, the only horizontal layer over the SRAMs, by 40 and 118
+tracks at global route (runs/wide_floorplan.rst). The regions are closed to
+other cells, so they are kept small.
+
+Placement density is 43% over the band and the east area at placement
+(6,867 um² of movable cells). The worst slack at placement is +47.1 ps at
+SS, so no SLVT cell is needed, and the flow's swap stays enabled with the
+release's 20 rounds.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places the pins as in the release, from the die, the row's
+foot and the free tracks: the 202 stream pins of each side in the band below
+the row, even list positions on M4 (every sixth track) and odd ones on M6
+(every fourth), from the south up, so they fill the lowest 34 um of the
+56 um band; each east pin takes its west counterpart's offset, layer and
+shape. The south pins are grouped by interface at 30%, 50% and 65% of the die
+width (AHB-Lite, clock and reset, scan), so the clock enters at x = 108 um.
+The pin order of release 1.2 on every edge is checked by ``make
+wide-check-pin-order`` against flow/esm_1_2_pins.txt. The pass-through
+registers of both streams lie along the south of the band: on the trial the
+first stage of the channel vector stream stood 50 to 100 um from the west
+pins and the second 104 to 137 um, and those of the result chain within the
+lowest 12 um, so each stage-to-stage or stage-to-pin wire is at most about
+110 um long and buffered.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the release's (flow/pdn.tcl), with its own extra M7 straps
+(flow/straps_row.tcl, from the SRAMs' places): a pair halfway between the
+plain grid's pairs over each vector SRAM, so that each has three pairs (5.4
+um pitch), and a pair every 2.7 um over the column of the norm and MCS
+stores. The channels keep the plain 10.8 um pitch, since the read buses
+climb through them.
+
+Every SRAM but the MCS store touches the north edge, where the chip's
+nearest M8 strap of a net can lie almost a full pitch (21.6 um) to the
+south. The vector SRAMs draw their current over their whole 84 um height, so
+only a quarter of it is that far from a strap. The MCS store is the
+densest load (3.0 mW in its view and 0.5 mW specified, from 88 um²) and
+stands at the foot of the row, 77 um below phase 0's northmost VDD strap,
+where no phase leaves it more than half a pitch from a strap of each net. Its
+worst phases are 0.07 for VDD and 0.19 for VSS, which ``make
+wide-grid-phases`` adds to the release's phases. The drop of the worst rail
+at each phase on the routed trial (the layout of runs/wide_floorplan.rst):
+
+=======  =======  =======
+Phase    VDD      VSS
+=======  =======  =======
+0        1.00%    0.95%
+0.07     1.01%    1.02%
+0.19     0.99%    1.06%
+0.25     0.96%    1.06%
+0.5      0.70%    0.94%
+0.75     0.79%    0.53%
+0.79     0.85%    0.68%
+0.92     0.96%    0.87%
+=======  =======  =======
+
+The worst point at every phase is the MCS store. The worst phase gives
+1.06% on VSS at phase 0.19 against 2%, a margin of 0.94 points (the release reached 1.72%
+and the speed grade 1.95%). The figures rest on the SRAMs' typical-only
+views and are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+One tree from ``clk`` at x = 108 um on the south edge reaches every
+register, the eight SRAM clock pins (at the foot of the row, the norm
+store's at 101 um) and the port registers at both edges, with the release's
+settings (``-max_skew 40``, a BUFx12f root, no useful skew). The farthest
+sink is the norm store's clock pin, about 192 um from the clock pin along x
+and y, against 247 um to the farthest SRAM in the release, so insertion
+should stay below the release's. The port registers at the two edges are
+each about 147 um away. Insertion at most 350 ps and skew at most 80 ps are
+judged by ``make wide-check-clock`` at SS and FF on the sign-off extraction.
+
+Spares and RTL
+~~~~~~~~~~~~~~
+
+The spare set of release 1.2 (37 groups, 703 cells) is placed on the
+repaired layout by the same plan and script as on the speed grade. On the
+trial every logic cell was within 16.83 um of a complete group (at most 20).
+
+No RTL change is needed: the placement closes at 943 ps with positive slack
+and the pass-through stays within its three cycles.

@@ -32,3 +32,6 @@ grade_record,bc2c7aa,sign-off of the grade (record run),35.3,0,8.1,0,0,8060.3
 grade_grid_phases,0e5ec6a,drop at five phases of the assumed M8 grid on the grade (worst 1.95% at 0.79),,,,,,
 grade_drc_draws,b8d1ee6,DRC on the grade with seeds 1 to 6 (183 of 330 windows),,,,,0,
 release_1_3,6c26671,sign-off of releases 1.0 to 1.2 and the 1.2 GHz grade (release bars),35.3,0,8.1,,0,8060.3
+wide_trial_stores_west,0f626f1,derivative trial route: stores beside the pairs (overflow on M6 at the norm store's pin edge),27.8,0,,40,0,
+wide_trial_stores_east,0f626f1,derivative trial route: stores against the east edge (overflow over B1.2 from read registers behind it),,,,118,,
+wide_trial_regions,f2edfed,derivative trial route: read registers held below their channels (plan; worst drop 1.06% at phase 0.19),24.4,0,,0,0,
