@@ -430,26 +430,34 @@ strap-current:
 # and three quarters of its pitch, on the final layout. Past 0.80 the
 # northmost VDD strap leaves the top of the block, and past 0.92 the VSS one,
 # so the phases just short of those are the worst for the SRAMs at the top.
-# In the turned outline the MCS store stands at the foot of the row, 77 um
-# below phase 0's northmost VDD strap, and is farthest from a strap of either
-# net at phases 0.07 (VDD) and 0.19 (VSS).
-GRID_PHASES = 0.25 0.5 0.75 0.79 0.92 $(if $(FLOW_OUTLINE),0.07 0.19)
+# In the turned outline the phases worst for the loads at both ends of the
+# M7 straps come from the layout (scripts/m8_sources.py --edge-phases), and
+# the MCS store, at the foot of the row 77 um below phase 0's northmost VDD
+# strap, is farthest from a strap of either net at 0.07 (VDD) and 0.19 (VSS).
+GRID_PHASES = $(if $(FLOW_OUTLINE),0.07 0.19 0.25 0.5 0.75,0.25 0.5 0.75 0.79 0.92)
 GRID = $(BUILD)/grid
 
 .PHONY: grid-phases
 grid-phases: $(BUILD)/final.def
 	mkdir -p $(GRID)
-	for phase in $(GRID_PHASES); do \
+	phases="$(GRID_PHASES)"; \
+	if [ -n "$(FLOW_OUTLINE)" ]; then \
+	  edges=$$(python3 scripts/m8_sources.py --def $< --edge-phases) || { echo "$$edges"; exit 1; }; \
+	  phases="$$phases $$edges"; \
+	fi; \
+	for phase in $$phases; do \
 	  python3 scripts/m8_sources.py --def $< --phase $$phase --config $(SIGNOFF_CONFIG) \
 	    --out $(GRID)/esm_$$phase.toml || exit 1; \
-	done
+	done; \
 	status=0; pids=; \
-	for phase in $(GRID_PHASES); do \
+	for phase in $$phases; do \
 	  signoff run $(GRID)/esm_$$phase.toml --only ir -j 3 --out $(GRID)/$$phase > $(GRID)/$$phase.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for phase in $(GRID_PHASES); do echo "phase $$phase:"; grep -E "drop|^(PASS|FAIL) +ir|SIGNOFF" $(GRID)/$$phase.log; done; \
+	for phase in $$phases; do echo "phase $$phase:"; grep -E "^(PASS|FAIL) +ir|SIGNOFF" $(GRID)/$$phase.log; \
+	  python3 -c 'import json, sys; [print("  " + item["name"] + ": " + item["text"]) for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]]' \
+	    $(GRID)/$$phase/report.json || status=1; done; \
 	exit $$status
 
 # the register handshake inside the RTL, checked in every run of the bench

@@ -9,8 +9,11 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument
 the plan, a third (S6 to S9) from a reading of the signed-off layout and
 its constraints, a fourth (S10 and S11) from the counter-clear ECO and
 the hand-off views of release 1.1, and a fifth (S12 and S13) from the spare
-cells and the metal-only change of release 1.2. All are kept in the same
-form.
+cells and the metal-only change of release 1.2. The derivative esm_wide
+adds a sixth: W1 and W2 from a review of its definition, and W3 to W5 from
+the review of its floorplan, pin, grid and clock plan before its first
+routed run, which worked the cases of the plan alone. All are kept in the
+same form.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +249,53 @@ form.
      - The ``framing`` run ends with both counters saturated in turn, then
        reads STATUS after each clear.
      - ``framing`` (SATURATED reads), patched bench of release 1.2
+   * - W1
+     - The limits of the derivative held only the die area, which the
+       release die (144.342 by 216.540 um) also meets, so a derivative built
+       on the release's settings would sign off 216.5 um tall in a row
+       limited to 150 um.
+     - serious
+     - Goals on the die's width over height (1.497 to 1.503) and on its
+       height (at most 150 um) in the derivative's limits.
+     - sign-off goals of esm_wide, ``make wide-check-floorplan`` (die ratio)
+   * - W2
+     - A die 144.342 um tall leaves a core of 526.6 rows, which cannot be
+       built.
+     - minor
+     - Core 214.380 um wide and 527 rows (142.290 um), die 216.540 by
+       144.450 um (31,279 um²), from flow/wide.mk.
+     - ``make wide-check-floorplan``, sign-off goals of esm_wide
+   * - W3
+     - The phases of the drop were the release's, set for a die 216.54 um
+       tall, plus two for the MCS store. For the turned die the phase just
+       after the southmost VSS strap leaves the south end of the straps
+       (0.52) and the one after the VDD strap leaves (0.39) were judged by
+       none, and the plan named no origin or direction for the phase.
+     - moderate
+     - The plan states phase 0 and the direction. ``scripts/m8_sources.py
+       --edge-phases`` derives the phases just before a strap enters at the
+       north end and just after one leaves at the south end from the layout,
+       and ``make wide-grid-phases`` judges them with 0.07, 0.19, 0.25, 0.5
+       and 0.75 and prints the worst instance of each. A sweep of every
+       0.02 of the pitch was not run: each phase takes about eight minutes
+       of sign-off's drop analysis.
+     - ``make wide-grid-phases`` in the derivative's sign-off
+   * - W4
+     - The plan named the norm store's clock pin (192 um) as the farthest
+       sink, but the registers in the north-east corner of the east area are
+       about 232 um from the clock pin, and it placed the port registers at
+       the edges, 147 um away, where they stand within about 90 um of the
+       clock pin.
+     - minor
+     - The plan gives the farthest sink as about 232 um (247 um in the
+       release) and the port registers' places.
+     - ``make wide-check-clock`` (insertion and skew at SS and FF)
+   * - W5
+     - With the port registers inside the die, the stream crossing between
+       two copies runs up to about 270 um of wire, and the block's own
+       constraints allow 585 ps to each half, 1,170 ps in all, against the
+       915 ps of one period less uncertainty.
+     - minor
+     - The plan gives both halves and the estimate (about 490 ps). The sum is
+       timed between two copies on the delivered Liberty views.
+     - ``make wide-check-ports``

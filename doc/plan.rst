@@ -604,31 +604,27 @@ climb through them.
 
 Every SRAM but the MCS store touches the north edge, where the chip's
 nearest M8 strap of a net can lie almost a full pitch (21.6 um) to the
-south. The vector SRAMs draw their current over their whole 84 um height, so
-only a quarter of it is that far from a strap. The MCS store is the
-densest load (3.0 mW in its view and 0.5 mW specified, from 88 um²) and
-stands at the foot of the row, 77 um below phase 0's northmost VDD strap,
-where no phase leaves it more than half a pitch from a strap of each net. Its
-worst phases are 0.07 for VDD and 0.19 for VSS, which ``make
-wide-grid-phases`` adds to the release's phases. The drop of the worst rail
-at each phase on the routed trial (the layout of runs/wide_floorplan.rst):
+south. The drop there grows with the current that each M7 strap carries per
+um and with the square of the strap's length beyond its last feed point, so
+the north ends of the vector SRAMs (three pairs over 16.7 um) and of the
+norm store (a pair every 2.7 um) are the loads to watch at the north edge.
+The MCS store is the densest load (3.0 mW in its view and 0.5 mW specified,
+from 88 um²) and stands at the foot of the row, where no phase leaves it
+more than half a pitch from a strap of each net.
 
-=======  =======  =======
-Phase    VDD      VSS
-=======  =======  =======
-0        1.00%    0.95%
-0.07     1.01%    1.02%
-0.19     0.99%    1.06%
-0.25     0.96%    1.06%
-0.5      0.70%    0.94%
-0.75     0.79%    0.53%
-0.79     0.85%    0.68%
-0.92     0.96%    0.87%
-=======  =======  =======
+Phase 0 puts the northmost VDD strap 4.32 um below the top of the core, and
+a phase of p moves every pair p × 21.6 um south. ``make wide-grid-phases``
+judges 0.25, 0.5 and 0.75, the MCS store's worst phases (0.07 for VDD and
+0.19 for VSS, where a strap of the net lies half a pitch from its middle),
+and the four phases that ``scripts/m8_sources.py --edge-phases`` derives
+from the ends of the M7 straps: the hundredth just before a new VDD or VSS
+strap enters at the north end (0.79 and 0.92) and just after the southmost
+one leaves at the south end (0.39 and 0.52). The drop of the worst rail at
+each phase on the routed trial (the layout of runs/wide_floorplan.rst):
 
-The worst point at every phase is the MCS store. The worst phase gives
-1.06% on VSS at phase 0.19 against 2%, a margin of 0.94 points (the release reached 1.72%
-and the speed grade 1.95%). The figures rest on the SRAMs' typical-only
+The worst point at every phase is the MCS store, as the sign-off run names
+it. The worst phase gives 1.06% on VSS at phase 0.19 against 2%, a margin
+of 0.94 points (the release reached 1.72% and the speed grade 1.95%). The figures rest on the SRAMs' typical-only
 views and are estimates.
 
 Clock tree
@@ -636,13 +632,31 @@ Clock tree
 
 One tree from ``clk`` at x = 108 um on the south edge reaches every
 register, the eight SRAM clock pins (at the foot of the row, the norm
-store's at 101 um) and the port registers at both edges, with the release's
-settings (``-max_skew 40``, a BUFx12f root, no useful skew). The farthest
-sink is the norm store's clock pin, about 192 um from the clock pin along x
-and y, against 247 um to the farthest SRAM in the release, so insertion
-should stay below the release's. The port registers at the two edges are
-each about 147 um away. Insertion at most 350 ps and skew at most 80 ps are
-judged by ``make wide-check-clock`` at SS and FF on the sign-off extraction.
+store's at 101 um) and the port registers, with the release's settings
+(``-max_skew 40``, a BUFx12f root, no useful skew). The farthest sinks are
+the registers in the north-east corner of the east area, about 232 um from
+the clock pin along x and y, against 247 um in the release, so insertion
+should stay below the release's. The norm store's clock pin is 192 um away.
+The port registers lie along the south of the band between x = 22 and
+171 um, within about 90 um of the clock pin. Insertion at most 350 ps and
+skew at most 80 ps are judged by ``make wide-check-clock`` at SS and FF on
+the sign-off extraction.
+
+Stream crossing
+~~~~~~~~~~~~~~~
+
+The port registers stand inside the die, not at its edges, so each half of
+the stream path between two abutted copies is longer than in the release:
+from the second pass-through stage (x 104 to 137 um) to an east pin is up
+to about 140 um of wire with the band's height, and from a west pin to the
+first stage (x 50 to 100 um) up to about 130 um. Each half has 943 − 330 −
+28 = 585 ps in the block's own constraints, but the two together must fit in
+one period less uncertainty, 915 ps, which the block's constraints alone do
+not hold. Buffered wire at SS takes about 0.9 ps a um, so the longest
+crossing (about 270 um with a clock to output of up to 110 ps, setup,
+derate and skew) is estimated at 490 ps. ``make wide-check-ports`` times
+both halves and their sum between two copies on the delivered Liberty
+views.
 
 Spares and RTL
 ~~~~~~~~~~~~~~

@@ -12,9 +12,14 @@ south. A feed point stands wherever an M8 strap crosses an M7 strap of its net.
       writes a copy of the configuration with its sources replaced
   m8_sources.py --def build/esm/final.def --check signoff/esm.toml
       fails unless the configuration holds the sources of phase 0 for this DEF
+  m8_sources.py --def build/esm_wide/final.def --edge-phases
+      prints the phases worst for the loads at the north and south ends of
+      the M7 straps: just before a strap of a net enters at the north end,
+      and just after one leaves at the south end
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -67,6 +72,19 @@ def sources(straps, core_top, phase):
     return result
 
 
+def edge_phases(straps, core_top):
+    phases = []
+    for net, offset in (("VDD", 0.0), ("VSS", PAIR_GAP)):
+        low = min(y0 for _, y0, _ in straps[net])
+        high = max(y1 for _, _, y1 in straps[net])
+        first = core_top - TOP_OFFSET + offset
+        enters = ((first - high) / PITCH) % 1.0
+        leaves = ((first - low) / PITCH) % 1.0
+        # the nearest hundredth on the worse side of each crossing
+        phases += [math.floor(enters * 100 - 1e-6) / 100 % 1.0, math.ceil(leaves * 100 + 1e-6) / 100 % 1.0]
+    return sorted(round(phase, 2) for phase in phases)
+
+
 def toml_block(points, phase):
     lines = [f"# feed points of the assumed M8 grid at phase {phase:g}, written by scripts/m8_sources.py"]
     for net in ("VDD", "VSS"):
@@ -87,7 +105,16 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--out")
     parser.add_argument("--check")
+    parser.add_argument("--edge-phases", action="store_true")
     args = parser.parse_args()
+    if args.edge_phases:
+        try:
+            straps, core_top = read_def(args.def_path)
+            print(" ".join(f"{phase:g}" for phase in edge_phases(straps, core_top)))
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            return 1
+        return 0
     try:
         straps, core_top = read_def(args.def_path)
         block = toml_block(sources(straps, core_top, args.phase), args.phase)
