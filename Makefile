@@ -49,6 +49,22 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GR
   RTL_LIST=$(GRADE_BUILD)/rtl.f BENCH_LIST=$(GRADE_BUILD)/bench.f FLOW_GRADE=$(GRADE) \
   EXTRA_CHECKS="check-spares check-pin-places"
 
+# Release 1.4: the derivative esm_wide, the function of release 1.2 at
+# 943 ps in the turned outline, from its own synthesis of the RTL with both
+# patches, in a folder of its own. The flow reads the outline's settings
+# (flow/wide.mk), and the spare set of release 1.2 is placed
+# by the same script.
+WIDE = wide
+WIDE_NAME = $(DESIGN)_$(WIDE)
+WIDE_BUILD = build/$(WIDE_NAME)
+WIDE_MAKE = $(MAKE) --no-print-directory BUILD=$(WIDE_BUILD) SIGNOFF_NAME=$(WIDE_NAME) \
+  RTL_LIST=$(WIDE_BUILD)/rtl.f BENCH_LIST=$(WIDE_BUILD)/bench.f \
+  EXTRA_CHECKS="check-spares check-pin-order"
+# every make in the derivative's folder, the checks of its faults included,
+# takes the turned outline
+FLOW_OUTLINE = $(if $(filter $(BUILD),$(WIDE_BUILD)),$(WIDE))
+export ESM_OUTLINE = $(FLOW_OUTLINE)
+
 # Every configuration reads the constraints in constraints/. They take clk's
 # period, and the bounds of one period, from the design file that ESM_DESIGN
 # names. That is the one in the build folder where the folder has its own,
@@ -67,7 +83,7 @@ clk_period = python3 -c 'import json, sys; \
   print("%g" % (periods[0] * $(1)))' $(DESIGN_FILE)
 
 RELEASE_BUILD = build/$(DESIGN)
-FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD)
+FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD) $(WIDE_BUILD)
 THREADS = 8
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -75,7 +91,8 @@ RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 include tools/tools.mk
 
 RTL = $(filter %.sv %.v %.svh,$(shell sed -e 's@//.*@@' $(RTL_LIST) 2>/dev/null))
-FLOORPLAN_TCL = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_u.tcl flow/macros_row.tcl flow/macro_keepouts.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/straps_u.tcl flow/straps_row.tcl flow/scan_swap.tcl
 CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach type,gds lef v def odb,$(VIEWS)/esm.$(type)) $(VIEWS)/esm_pins.txt \
@@ -98,7 +115,7 @@ views: $(VIEW_FILES)
 # each stamp holds their checksums and is rewritten only when these differ.
 $(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl $(FLOW_SDC) $(DESIGN_FILE)
 ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk $(FLOORPLAN_TCL) $(FLOW_SDC) $(DESIGN_FILE)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk flow/wide.mk $(FLOORPLAN_TCL) $(FLOW_SDC) $(DESIGN_FILE)
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC) $(DESIGN_FILE)
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
@@ -108,10 +125,10 @@ TIMING_ECO = 1
 ifneq ($(TIMING_ECO),)
 $(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk $(FLOW_SDC) $(DESIGN_FILE)
 endif
-# The speed grade gets its spare cells on the repaired layout, before the
-# final stage; the release layout has none.
+# The speed grade and the derivative get their spare cells on the repaired
+# layout, before the final stage; the release layout has none.
 FINAL_START = $(BUILD)/eco.odb
-ifeq ($(BUILD),$(GRADE_BUILD))
+ifneq ($(filter $(BUILD),$(GRADE_BUILD) $(WIDE_BUILD)),)
 FINAL_START = $(BUILD)/spared.odb
 $(BUILD)/plan.sum: $(BUILD)/eco.def scripts/spare_plan.py
 $(BUILD)/spares.sum: $(BUILD)/plan.txt $(SPARE_SET) eco/spares/spares.tcl $(BUILD)/eco.odb flow/config.mk
@@ -192,10 +209,10 @@ $(FINAL) &: $(BUILD)/final.sum
 	$(ORFS) do-finish do-gds
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
 
-# The spare set of release 1.2 on the speed grade, by the same plan and
-# script: the groups' centres from the repaired layout, the cells in free
-# sites near them with every other cell in place.
-ifeq ($(BUILD),$(GRADE_BUILD))
+# The spare set of release 1.2 on the speed grade and the derivative, by the
+# same plan and script: the groups' centres from the repaired layout, the
+# cells in free sites near them with every other cell in place.
+ifneq ($(filter $(BUILD),$(GRADE_BUILD) $(WIDE_BUILD)),)
 $(BUILD)/plan.txt: $(BUILD)/plan.sum
 	python3 scripts/spare_plan.py --def $(BUILD)/eco.def --cover $(SPARE_COVER) --control $(SPARE_CONTROL) --out $@
 
@@ -298,7 +315,7 @@ scan-sim: $(if $(AS_BUILT),,$(SCAN_NETLIST) $(BUILD)/scan_chains.txt)
 EXTRA_CHECKS =
 OWN_CHECKS = check-clock check-slvt check-ports check-pins check-liberty check-sources xprop $(EXTRA_CHECKS)
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-pin-order
 
 check-clock: $(if $(AS_BUILT),,$(BUILD)/final.def) $(foreach corner,SS FF,$(SIGNOFF_SPEF)/$(corner).spef)
 	DEF=$(BUILD)/final.def SPEF_DIR=$(SIGNOFF_SPEF) $(PNR) scripts/clock_tree.tcl
@@ -347,6 +364,11 @@ PIN_REFERENCE = flow/esm_1_2_pins.txt
 
 check-pin-places: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
 	python3 scripts/pin_places.py $(PIN_REFERENCE) $(VIEWS)/esm.lef
+
+# the derivative's outline differs, so it keeps release 1.2's pin order
+# alone: the same pins, layers and order along each edge
+check-pin-order: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
+	python3 scripts/pin_places.py --order $(PIN_REFERENCE) $(VIEWS)/esm.lef
 
 .PHONY: pin-reference
 pin-reference:
@@ -417,23 +439,34 @@ strap-current:
 # and three quarters of its pitch, on the final layout. Past 0.80 the
 # northmost VDD strap leaves the top of the block, and past 0.92 the VSS one,
 # so the phases just short of those are the worst for the SRAMs at the top.
-GRID_PHASES = 0.25 0.5 0.75 0.79 0.92
+# In the turned outline the phases worst for the loads at both ends of the
+# M7 straps come from the layout (scripts/m8_sources.py --edge-phases), and
+# the MCS store, at the foot of the row 77 um below phase 0's northmost VDD
+# strap, is farthest from a strap of either net at 0.07 (VDD) and 0.19 (VSS).
+GRID_PHASES = $(if $(FLOW_OUTLINE),0.07 0.19 0.25 0.5 0.75,0.25 0.5 0.75 0.79 0.92)
 GRID = $(BUILD)/grid
 
 .PHONY: grid-phases
 grid-phases: $(BUILD)/final.def
 	mkdir -p $(GRID)
-	for phase in $(GRID_PHASES); do \
+	phases="$(GRID_PHASES)"; \
+	if [ -n "$(FLOW_OUTLINE)" ]; then \
+	  edges=$$(python3 scripts/m8_sources.py --def $< --edge-phases) || { echo "$$edges"; exit 1; }; \
+	  phases="$$phases $$edges"; \
+	fi; \
+	for phase in $$phases; do \
 	  python3 scripts/m8_sources.py --def $< --phase $$phase --config $(SIGNOFF_CONFIG) \
 	    --out $(GRID)/esm_$$phase.toml || exit 1; \
-	done
+	done; \
 	status=0; pids=; \
-	for phase in $(GRID_PHASES); do \
+	for phase in $$phases; do \
 	  signoff run $(GRID)/esm_$$phase.toml --only ir -j 3 --out $(GRID)/$$phase > $(GRID)/$$phase.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for phase in $(GRID_PHASES); do echo "phase $$phase:"; grep -E "drop|^(PASS|FAIL) +ir|SIGNOFF" $(GRID)/$$phase.log; done; \
+	for phase in $$phases; do echo "phase $$phase:"; grep -E "^(PASS|FAIL) +ir|SIGNOFF" $(GRID)/$$phase.log; \
+	  python3 -c 'import json, sys; [print("  " + item["name"] + ": " + item["text"]) for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]]' \
+	    $(GRID)/$$phase/report.json || status=1; done; \
 	exit $$status
 
 # the register handshake inside the RTL, checked in every run of the bench
@@ -509,6 +542,22 @@ grade-signoff: $(GRADE_BUILD)/rtl.f
 	status=0; \
 	$(GRADE_MAKE) signoff-layout || status=1; \
 	$(GRADE_MAKE) grid-phases || status=1; \
+	exit $$status
+
+# The derivative's stages, run in its own folder, as the grade's are.
+WIDE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
+  check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
+  check-liberty check-sources check-spares check-pin-order xprop row-bench strap-current slvt-units
+.PHONY: wide-patch wide-signoff $(addprefix wide-,$(WIDE_STAGES))
+
+wide-patch: $(WIDE_BUILD)/rtl.f
+$(addprefix wide-,$(WIDE_STAGES)): wide-%: $(WIDE_BUILD)/rtl.f
+	$(WIDE_MAKE) $*
+wide-signoff: $(WIDE_BUILD)/rtl.f
+	$(WIDE_MAKE) final
+	status=0; \
+	$(WIDE_MAKE) signoff-layout || status=1; \
+	$(WIDE_MAKE) grid-phases || status=1; \
 	exit $$status
 
 # the worst paths through the spares that the metal-only change uses
@@ -606,6 +655,12 @@ $(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(EC
 
 $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
 	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833)
+
+# The derivative: both patches on a copy of its own, at the release's period
+$(WIDE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+
+$(WIDE_BUILD)/rtl.f $(WIDE_BUILD)/bench.f $(WIDE_BUILD)/design.json &: $(WIDE_BUILD)/patch.sum
+	$(call apply_patches,$(WIDE_BUILD),$(FIX_PATCHES))
 
 # The change in metal: both patches on a copy, the release's synthesis of
 # that RTL for the equivalence checks, and the spare layout rewired.
