@@ -393,15 +393,15 @@ own-checks:
 # which nothing may stay open and the figures are compared with
 # runs/signoff.csv. RECORD=1 renews that file, in a run without RELEASE.
 # The release and its ECOs are signed off in turn, each with its own
-# configuration, views and checks. The speed grade does not depend on that
-# chain: its layout is built beside the release's first sign-off (its log in
-# GRADE_LOG), and it is signed off after the chain, since one whole sign-off
-# runs at a time.
-GRADE_LOG = $(GRADE_BUILD).flow.log
+# configuration, views and checks. The speed grade and the derivative do not
+# depend on that chain: their layouts are built beside the release's first
+# sign-off (the log in SIDE_LOG), and they are signed off after the chain,
+# since one whole sign-off runs at a time.
+SIDE_LOG = build/side.flow.log
 
 signoff: $(FINAL)
-	status=0; mkdir -p $(dir $(GRADE_LOG)); \
-	$(MAKE) --no-print-directory grade-final > $(GRADE_LOG) 2>&1 & grade=$$!; \
+	status=0; mkdir -p $(dir $(SIDE_LOG)); \
+	{ $(MAKE) --no-print-directory grade-final && $(MAKE) --no-print-directory wide-final; } > $(SIDE_LOG) 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	$(ECO_MAKE) signoff-layout || status=1; \
@@ -409,9 +409,10 @@ signoff: $(FINAL)
 	$(SPARES_MAKE) signoff-layout || status=1; \
 	$(MAKE) --no-print-directory fix-final || status=1; \
 	$(FIX_MAKE) signoff-layout || status=1; \
-	grade_status=0; wait $$grade || grade_status=1; \
-	tail -n 20 $(GRADE_LOG); [ $$grade_status -eq 0 ] || { echo "FAIL the speed grade's layout"; status=1; }; \
+	side_status=0; wait $$side || side_status=1; \
+	tail -n 20 $(SIDE_LOG); [ $$side_status -eq 0 ] || { echo "FAIL the layouts of the speed grade or the derivative"; status=1; }; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	exit $$status
 
 # The sign-off command runs without make's variables, which would otherwise
