@@ -79,3 +79,20 @@ esm_status_saturated,setup_slack_ns,0.021365
 esm_status_saturated,synth_cells,40880
 esm_status_saturated,timed_endpoints,41604
 esm_status_saturated,wire_length_um,378715
+esm_wide,bench_lanes,4
+esm_wide,bench_pass_cycles,31860
+esm_wide,cell_area_um2,7698.91
+esm_wide,core_area_um2,30504.1
+esm_wide,die_area_um2,31279.2
+esm_wide,die_width_per_height,1.49907
+esm_wide,excepted_endpoints,1555
+esm_wide,exceptions,13
+esm_wide,hold_slack_ns,0.009694
+esm_wide,max_delays_ns,3.443
+esm_wide,pass_cycle_ratio,1.00365
+esm_wide,period_ns,0.943
+esm_wide,power_mw,67.7335
+esm_wide,setup_slack_ns,0.029351
+esm_wide,synth_cells,40880
+esm_wide,timed_endpoints,41603
+esm_wide,wire_length_um,367963
