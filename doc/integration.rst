@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-The ESM block is a hard macro of 144.342 by 216.540 um that is placed eight
-times in a row, west to east, between the channel estimator and the uplink
+The ESM block is a hard macro of 144.342 by 216.540 um (216.540 by 144.450
+um in the derivative esm_wide) that is placed eight times in a row, west to
+east, between the channel estimator and the uplink
 scheduler. This document gives what chip integration needs beyond the
 interface specification: the views, the abutment of the row, the supply
 connection and the reset at power-up.
@@ -229,6 +230,45 @@ miss its own setup), and the row's ``clk`` is one clock at the grade's
 period. Integration picks the grade for the whole row and takes all eight
 copies' views from one set.
 
+Release 1.4 adds the derivative esm_wide, the function of release 1.2 at
+1.06 GHz in an outline turned for a row no taller than 150 um. ``make
+wide-views`` writes its set into build/esm_wide/views/, checked against its
+own sign-off run (build/signoff/esm_wide/report.json). It holds the same
+files, laid out anew from its own synthesis, and the cell is still named
+``esm``. A chip uses one outline: a row of the derivative is 8 × 216.540 =
+1,732.32 um long and 144.450 um tall, against 1,154.74 by 216.540 um for
+release 1.2 or the grade, and the two outlines never mix in a row.
+
+* Outline: 216.540 by 144.450 um (31,279 um²), 1.499 times as wide as tall.
+  The eight SRAMs stand in one row against the north edge (doc/plan.rst,
+  "Derivative esm_wide"), so the abstract's obstructions differ from release
+  1.2's everywhere.
+* Pins: the same 512 signal pins as release 1.2, in the same order on each
+  edge and on the same layers (``make wide-check-pin-order`` against
+  flow/esm_1_2_pins.txt). The 202 stream pins of each side lie in a band
+  from y = 3.07 to 31.90 um, each east pin at exactly the offset, layer and
+  shape of its west counterpart. The south pins are grouped by interface at
+  30%, 50% and 65% of the die width (AHB-Lite about x = 65 um, ``clk`` and
+  ``rst_n`` about x = 108 um, scan about x = 141 um). The north edge has no
+  pins. The pin places differ from release 1.2's, so the pin list
+  (esm_pins.txt) is its own.
+* Supply: VDD and VSS pairs of 0.544 um M7 straps every 10.8 um across the
+  core, an extra pair halfway between them over each of the six vector
+  SRAMs, and a pair every 2.7 um over the column of the norm and MCS stores
+  (die x 198.7 to 215.5 um): 33 straps of each net, the supply pins. The
+  drop analysis assumes the same M8 grid as for release 1.2, measured from
+  the top of the core (die y 139.05 um for the northmost VDD strap at phase
+  0), and ``make wide-grid-phases`` judges nine phases, among them those
+  just before a strap enters at the north end and just after one leaves at
+  the south end. The worst strap carries 4.75 mA (VSS at x = 40.7 um) at
+  phase 0, 97.8 mA in all on each rail.
+* Timing: ``clk`` at 943 ps as in release 1.2. The port registers of the
+  streams stand inside the die (doc/plan.rst), so the clock-to-output of a
+  stream output at SS is up to 510.4 ps (``res_out_data[28]``) against
+  510.2 ps in release 1.2. Between two copies of the derivative the stream
+  paths keep 394.8 ps of setup slack at SS and 107.3 ps of hold slack at FF
+  (``make wide-check-ports``).
+
 Abutment
 --------
 
@@ -301,6 +341,35 @@ The x coordinates are those of the die, at the first via of each strap. The
 straps west of x = 104 um each feed about 10.8 um of logic and carry 4 to
 9 mA. East of it the closer straps share the current of the SRAMs and the
 cells beside them, and none carries more than 6 mA.
+
+Power
+-----
+
+The chip's budget takes the power of each block on the sign-off workload
+(the bench run ``workload``, a full pass of 496 pairs at the block's clock)
+at TT, from sign-off's power check on the final layout with its extraction.
+The SRAMs' part is the power of their own views plus what the specification
+adds for each (3.0 mW for each 256x128, 2.0 mW for the 256x64 and 0.5 mW
+for the 64x28 at 1.06 GHz, scaled by 1.2 / 1.06 for the 1.2 GHz grade), so
+it is an estimate and errs high. Leakage is contained in the groups.
+
+====================  ===========  =========  ==========
+Group, mW             Release 1.2  esm_1200   esm_wide
+====================  ===========  =========  ==========
+clock tree            3.55         4.04       3.59
+sequential            10.11        12.03      9.97
+combinational         9.32         11.67      9.34
+SRAMs (macros)        44.71        50.53      44.83
+total                 67.69        78.27      67.73
+of it leakage         1.05         1.06       1.05
+logic (total − SRAMs) 22.98        27.74      22.90
+====================  ===========  =========  ==========
+
+Of the SRAMs' part, the specification's additions are 20.50 mW (release 1.2
+and esm_wide) and 23.24 mW (esm_1200), and the views give the rest, 24.21,
+27.29 and 24.33 mW. The logic of the derivative draws what release 1.2's
+does within 0.1 mW, with 3% less wire (367,963 against 378,715 um). The figures are those of the release run of
+release 1.4 (runs/release_1_4.rst).
 
 Reset of the row
 ----------------

@@ -628,13 +628,29 @@ judges 0.25, 0.5 and 0.75, the MCS store's worst phases (0.07 for VDD and
 and the four phases that ``scripts/m8_sources.py --edge-phases`` derives
 from the ends of the M7 straps: the hundredth just before a new VDD or VSS
 strap enters at the north end (0.79 and 0.92) and just after the southmost
-one leaves at the south end (0.39 and 0.52). The drop of the worst rail at
-each phase on the routed trial (the layout of runs/wide_floorplan.rst):
+one leaves at the south end (0.39 and 0.52). The drop on each rail at each
+phase, on the routed trial of runs/wide_floorplan.rst (0.39 and 0.52 on its
+sign-off, runs/wide_record.rst, which is the same layout):
+
+=======  =======  =======
+Phase    VDD      VSS
+=======  =======  =======
+0        1.00%    0.95%
+0.07     1.01%    1.02%
+0.19     0.99%    1.06%
+0.25     0.96%    1.06%
+0.39     0.86%    1.04%
+0.5      0.70%    0.94%
+0.52     0.65%    0.93%
+0.75     0.79%    0.53%
+0.79     0.85%    0.68%
+0.92     0.96%    0.87%
+=======  =======  =======
 
 The worst point at every phase is the MCS store, as the sign-off run names
 it. The worst phase gives 1.06% on VSS at phase 0.19 against 2%, a margin
-of 0.94 points (the release reached 1.72% and the speed grade 1.95%). The figures rest on the SRAMs' typical-only
-views and are estimates.
+of 0.94 points (the release reached 1.72% and the speed grade 1.95%). The
+figures rest on the SRAMs' typical-only views and are estimates.
 
 Clock tree
 ~~~~~~~~~~

@@ -35,3 +35,4 @@ release_1_3,6c26671,sign-off of releases 1.0 to 1.2 and the 1.2 GHz grade (relea
 wide_trial_stores_west,0f626f1,derivative trial route: stores beside the pairs (overflow on M6 at the norm store's pin edge),27.8,0,,40,0,
 wide_trial_stores_east,0f626f1,derivative trial route: stores against the east edge (overflow over B1.2 from read registers behind it),,,,118,,
 wide_trial_regions,f2edfed,derivative trial route: read registers held below their channels (plan; worst drop 1.06% at phase 0.19),24.4,0,,0,0,
+wide_record,cadb0f3,sign-off of the derivative esm_wide (record run; drop at nine phases worst 1.06% at 0.19),29.4,0,9.7,0,0,7698.9
