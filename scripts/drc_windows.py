@@ -1,30 +1,43 @@
 #!/usr/bin/env python3
 """The squares that sign-off's DRC draws checked.
 
-Usage: $PYTHON_EXE scripts/drc_windows.py RUN_FOLDER ...
+Usage: $PYTHON_EXE scripts/drc_windows.py [--die W H] RUN_FOLDER ...
+       $PYTHON_EXE scripts/drc_windows.py [--die W H] --list NAME RUN_FOLDER
+       python3 scripts/drc_windows.py [--die W H] --table LAYOUT LIST_FILE ...
 
 Each RUN_FOLDER is the --out folder of a sign-off run with the drc check,
 holding drc/windowK.gds, one cut a window. The windows are squares of a grid
-of 15 columns and 22 rows over the die, and a cut holds every shape that
+over the die, one column and one row for each 10 um or part of it (15 by 22
+on the release die of 144.342 by 216.540 um, the default, and 22 by 15 on
+the derivative's 216.540 by 144.450 um). A cut holds every shape that
 touches its square grown by 0.6 um, so the square of a cut is the one that
-the most of its shapes touch when grown so. For each run in turn the script
-prints the number of squares, how many no earlier run had, and the union.
+the most of its shapes touch when grown so.
+
+With run folders alone the script prints, for each run in turn, the number
+of squares, how many no earlier run had, and the union. --list prints one
+line, NAME and the squares of the run as column,row. --table reads such
+lines (one draw each) and prints, for every square of the die, the draws
+that checked it, then the squares that none checked.
 """
 
 import collections
 import glob
+import math
 import os
 import sys
 
-import klayout.db as db
-
-DIE_WIDTH, DIE_HEIGHT = 144.342, 216.54
-COLUMNS, ROWS = 15, 22
-WIDTH, HEIGHT = DIE_WIDTH / COLUMNS, DIE_HEIGHT / ROWS
 GROW = 0.6
 
 
-def square_of(path):
+def grid(width, height):
+    columns, rows = math.ceil(width / 10 - 1e-9), math.ceil(height / 10 - 1e-9)
+    return columns, rows, width / columns, height / rows
+
+
+def square_of(path, width, height):
+    import klayout.db as db
+
+    columns, rows, step_x, step_y = grid(width, height)
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -33,12 +46,12 @@ def square_of(path):
         shapes = top.begin_shapes_rec(layer)
         while not shapes.at_end():
             box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            for column in range(max(0, int((box.left - GROW) // WIDTH)),
-                                min(COLUMNS - 1, int((box.right + GROW) // WIDTH)) + 1):
-                for row in range(max(0, int((box.bottom - GROW) // HEIGHT)),
-                                 min(ROWS - 1, int((box.top + GROW) // HEIGHT)) + 1):
-                    if (box.left <= (column + 1) * WIDTH + GROW and box.right >= column * WIDTH - GROW
-                            and box.bottom <= (row + 1) * HEIGHT + GROW and box.top >= row * HEIGHT - GROW):
+            for column in range(max(0, int((box.left - GROW) // step_x)),
+                                min(columns - 1, int((box.right + GROW) // step_x)) + 1):
+                for row in range(max(0, int((box.bottom - GROW) // step_y)),
+                                 min(rows - 1, int((box.top + GROW) // step_y)) + 1):
+                    if (box.left <= (column + 1) * step_x + GROW and box.right >= column * step_x - GROW
+                            and box.bottom <= (row + 1) * step_y + GROW and box.top >= row * step_y - GROW):
                         votes[(column, row)] += 1
             shapes.next()
     if not votes:
@@ -46,18 +59,72 @@ def square_of(path):
     return votes.most_common(1)[0][0]
 
 
+def squares_of_run(folder, width, height):
+    cuts = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if not cuts:
+        raise ValueError(f"{folder}: no drc/window*.gds")
+    return len(cuts), {square_of(path, width, height) for path in cuts}
+
+
+def read_lists(paths):
+    draws = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if not line or line.startswith("#"):
+                    continue
+                name, _, rest = line.partition(":")
+                squares = set()
+                for word in rest.split():
+                    column, row = word.split(",")
+                    squares.add((int(column), int(row)))
+                if not squares:
+                    raise ValueError(f"{path}: draw {name} has no square")
+                draws[name.strip()] = squares
+    return draws
+
+
 def main():
-    if len(sys.argv) < 2:
+    args = sys.argv[1:]
+    width, height = 144.342, 216.54
+    if args[:1] == ["--die"]:
+        width, height = float(args[1]), float(args[2])
+        args = args[3:]
+    if not args:
         sys.exit(__doc__.strip())
-    union = set()
-    for folder in sys.argv[1:]:
-        cuts = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
-        if not cuts:
-            sys.exit(f"{folder}: no drc/window*.gds")
-        squares = {square_of(path) for path in cuts}
-        new = squares - union
-        union |= squares
-        print(f"{folder}: {len(cuts)} cuts, {len(squares)} squares, {len(new)} new, union {len(union)}")
+    try:
+        if args[0] == "--list":
+            name, folder = args[1], args[2]
+            _, squares = squares_of_run(folder, width, height)
+            print(f"{name}: " + " ".join(f"{column},{row}" for column, row in sorted(squares)))
+            return
+        if args[0] == "--table":
+            layout, draws = args[1], read_lists(args[2:])
+            columns, rows, _, _ = grid(width, height)
+            print(f"# {layout}: die {width} by {height} um, {columns} columns by {rows} rows of windows;")
+            print("# each window (column,row from the south-west corner) with the draws that checked it,")
+            print("# generated by scripts/drc_windows.py --table from the windows of each draw (--list)")
+            unchecked = []
+            for row in range(rows):
+                for column in range(columns):
+                    names = [name for name, squares in draws.items() if (column, row) in squares]
+                    if not names:
+                        unchecked.append(f"{column},{row}")
+                    print(f"{column},{row}: {' '.join(names) if names else 'none'}")
+            checked = columns * rows - len(unchecked)
+            print(f"# {checked} of {columns * rows} windows checked by {len(draws)} draws; unchecked: "
+                  + (" ".join(unchecked) if unchecked else "none"))
+            return
+        union = set()
+        for folder in args:
+            cuts, squares = squares_of_run(folder, width, height)
+            new = squares - union
+            union |= squares
+            print(f"{folder}: {cuts} cuts, {len(squares)} squares, {len(new)} new, union {len(union)}")
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
