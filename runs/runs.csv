@@ -36,3 +36,4 @@ wide_trial_stores_west,0f626f1,derivative trial route: stores beside the pairs (
 wide_trial_stores_east,0f626f1,derivative trial route: stores against the east edge (overflow over B1.2 from read registers behind it),,,,118,,
 wide_trial_regions,f2edfed,derivative trial route: read registers held below their channels (plan; worst drop 1.06% at phase 0.19),24.4,0,,0,0,
 wide_record,cadb0f3,sign-off of the derivative esm_wide (record run; drop at nine phases worst 1.06% at 0.19),29.4,0,9.7,0,0,7698.9
+drc_draws_1_4,5f7c752,DRC draws on the three hand-off layouts (windows checked: SATURATED 228; grade 220; derivative 191 of 330),,,,,0,
