@@ -37,15 +37,15 @@ Minutes are wall-clock time with other work running.
 Layout       Seed   Violations  Stock markers  Minutes
 ===========  =====  ==========  =============  =======
 SATURATED    11     none        45,501         19.4
-SATURATED    12     none        46,887
+SATURATED    12     none        46,887         21.5
 SATURATED    45     none        46,613         12.8
 SATURATED    50     none        45,585         14.4
 SATURATED    13     none        46,456         15.3
 SATURATED    15     none        45,567         12.3
-esm_1200     24     none        46,801
+esm_1200     24     none        46,801         16.6
 esm_1200     18     none        45,169         11.5
 esm_1200     16     none        45,865         12.4
-esm_1200     33     none        45,331
+esm_1200     33     none        45,331         12.4
 esm_1200     50     none        45,490         11.8
 esm_wide     8      none        46,248         16.3
 esm_wide     4      none        46,941         12.0
