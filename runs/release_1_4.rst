@@ -60,3 +60,48 @@ intermediate databases of the chain in this clone were deleted, and the
 grade's and the derivative's sign-offs were started again in the same
 clone at 04:39 (``make grade-signoff RELEASE=1 THREADS=8``, then ``make
 wide-signoff RELEASE=1 THREADS=8``), on the same final DEFs.
+
+The grade and the derivative
+----------------------------
+
+Both passed under the release bars, with every own check and the drop at
+their phases (the grade 04:39 to 05:16, the derivative 05:16 to 05:54)::
+
+  SIGNOFF PASS esm_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS esm_wide: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+=====================  ======  ======  ===========  ======  ==================
+Configuration          frozen  goals   faults       record  final DEF
+=====================  ======  ======  ===========  ======  ==================
+esm_1200               n/a     2 of 2  3 of 3       18/18   6c902359e550f640
+esm_wide               n/a     5 of 5  5 of 5       19/19   ef8258aef4dc1f0f
+=====================  ======  ======  ===========  ======  ==================
+
+The derivative's five faults were caught: the MCS store turned fails the
+floorplan check, an east pin moved fails the pin match, two west pins
+swapped fail the pin order check, an M7 strap removed fails the feed point
+check, and a spare group removed fails the spare distance check. Its goals
+include the three of the turned outline (die area 31,279 um², width over
+height 1.4991, height 144.45 um), and its record compared 19 figures with
+the rows of wide_record. The grade's drop at its five phases and the
+derivative's at its nine came out as in their record runs (worst 1.95% at
+0.79 and 1.06% at 0.19).
+
+So every configuration of the release has passed under the release bars
+from one clean clone of 31f942a, but not in one run of the target: the
+grade's and the derivative's sign-offs ran in a second and third make call
+after the first one stopped on the full disk. The whole took from 01:33 to
+05:54, of which the grade and the derivative took 37 and 38
+minutes.
+
+Power at TT on the sign-off workload, from these runs (doc/integration.rst):
+
+====================  ===========  =========  ==========
+Group, mW             Release 1.2  esm_1200   esm_wide
+====================  ===========  =========  ==========
+clock tree            3.55         4.04       3.59
+sequential            10.11        12.03      9.97
+combinational         9.32         11.67      9.34
+SRAMs                 44.71        50.53      44.83
+total                 67.69        78.27      67.73
+====================  ===========  =========  ==========

@@ -38,4 +38,4 @@ wide_trial_regions,f2edfed,derivative trial route: read registers held below the
 wide_record,cadb0f3,sign-off of the derivative esm_wide (record run; drop at nine phases worst 1.06% at 0.19),29.4,0,9.7,0,0,7698.9
 drc_draws_1_4,5f7c752,DRC draws on the three hand-off layouts (windows checked: SATURATED 228; grade 220; derivative 191 of 330),,,,,0,
 grade_edge_phases,31f942a,drop at the south-edge phases 0.73 and 0.86 on the grade (1.88% and 1.85%) and the SATURATED layout (1.65% and 1.63%),,,,,,
-release_1_4,31f942a,release run: four chain configurations pass; stopped on a full disk in the grade's sign-off,29.4,0,7.5,,0,
+release_1_4,31f942a,release run: all six configurations pass under the release bars (the grade and the derivative in make calls of their own after a full disk stopped the first),21.4,0,7.5,,0,
