@@ -470,6 +470,30 @@ grid-phases: $(BUILD)/final.def
 	    $(GRID)/$$phase/report.json || status=1; done; \
 	exit $$status
 
+# The drop over the whole pitch of the assumed M8 grid: every twelfth of the
+# pitch and the edge phases of the layout (first, as the likely worst),
+# SWEEP_JOBS partial runs at a time. grid-phases keeps a shorter list, which
+# holds each layout's worst phase from this sweep.
+SWEEP_PHASES = 0 0.0833 0.1667 0.25 0.3333 0.4167 0.5 0.5833 0.6667 0.75 0.8333 0.9167
+SWEEP = $(BUILD)/sweep
+SWEEP_JOBS = 2
+SWEEP_THREADS = 2
+
+.PHONY: grid-sweep
+grid-sweep:
+	@test -f $(BUILD)/final.def || { echo "FAIL no final layout in $(BUILD)"; exit 1; }
+	mkdir -p $(SWEEP)
+	edges=$$(python3 scripts/m8_sources.py --def $(BUILD)/final.def --edge-phases) || { echo "$$edges"; exit 1; }; \
+	phases=$$(printf '%s\n' $$edges $(SWEEP_PHASES) | awk '!seen[$$0]++'); \
+	for phase in $$phases; do \
+	  python3 scripts/m8_sources.py --def $(BUILD)/final.def --phase $$phase --config $(SIGNOFF_CONFIG) \
+	    --out $(SWEEP)/esm_$$phase.toml || exit 1; \
+	done; \
+	printf '%s\n' $$phases | xargs -P $(SWEEP_JOBS) -I PHASE sh -c \
+	  '$(SIGNOFF_RUN) $(SWEEP)/esm_PHASE.toml --only ir -j $(SWEEP_THREADS) --out $(SWEEP)/PHASE > $(SWEEP)/PHASE.log 2>&1'; \
+	status=0; python3 scripts/drop_table.py --dir $(SWEEP) $$phases > $(SWEEP)/table.txt || status=1; \
+	cat $(SWEEP)/table.txt; exit $$status
+
 # the register handshake inside the RTL, checked in every run of the bench
 BENCH_RUNS = workload users2 users6 edges pass_conflicts auto_frames core_reset \
   fabric_reset handshake_resets resets_together ahb_errors framing
@@ -524,13 +548,15 @@ fix-final: $(FIX_BUILD)/synth.v $(FIX_BUILD)/routed.odb
 	$(FIX_MAKE) final
 fix-views: fix-final
 	$(FIX_MAKE) views
+fix-grid-sweep:
+	$(FIX_MAKE) grid-sweep
 fix-signoff: fix-final
 	$(FIX_MAKE) signoff-layout
 
 # The speed grade's stages, run in its own folder; grade-signoff signs off
 # its final layout as signoff-layout does the others, and judges the drop at
 # the other phases of the assumed M8 grid.
-GRADE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
+GRADE_STAGES = synth floorplan place cts grt route eco final views early grid-phases grid-sweep scan-sim picture \
   check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
   check-liberty check-sources check-spares check-pin-places xprop row-bench strap-current slvt-units
 .PHONY: grade-patch grade-signoff $(addprefix grade-,$(GRADE_STAGES))
@@ -546,7 +572,7 @@ grade-signoff: $(GRADE_BUILD)/rtl.f
 	exit $$status
 
 # The derivative's stages, run in its own folder, as the grade's are.
-WIDE_STAGES = synth floorplan place cts grt route eco final views early grid-phases scan-sim picture \
+WIDE_STAGES = synth floorplan place cts grt route eco final views early grid-phases grid-sweep scan-sim picture \
   check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
   check-liberty check-sources check-spares check-pin-order xprop row-bench strap-current slvt-units
 .PHONY: wide-patch wide-signoff $(addprefix wide-,$(WIDE_STAGES))
