@@ -91,8 +91,8 @@ RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 include tools/tools.mk
 
 RTL = $(filter %.sv %.v %.svh,$(shell sed -e 's@//.*@@' $(RTL_LIST) 2>/dev/null))
-FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_u.tcl flow/macros_row.tcl flow/macro_keepouts.tcl flow/pins.tcl \
-  flow/pdn.tcl flow/straps_u.tcl flow/straps_row.tcl flow/scan_swap.tcl
+FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_u.tcl flow/macros_row.tcl flow/macros_grade.tcl flow/macro_keepouts.tcl \
+  flow/pins.tcl flow/pdn.tcl flow/straps_u.tcl flow/straps_row.tcl flow/scan_swap.tcl
 CTS_TCL = flow/pre_cts.tcl flow/post_cts.tcl
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach type,gds lef v def odb,$(VIEWS)/esm.$(type)) $(VIEWS)/esm_pins.txt \
@@ -115,7 +115,7 @@ views: $(VIEW_FILES)
 # each stamp holds their checksums and is rewritten only when these differ.
 $(BUILD)/synth.sum: $(RTL_LIST) $(RTL) tools/synth.tcl $(FLOW_SDC) $(DESIGN_FILE)
 ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk flow/wide.mk $(FLOORPLAN_TCL) $(FLOW_SDC) $(DESIGN_FILE)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/config.mk flow/wide.mk flow/grade.mk $(FLOORPLAN_TCL) $(FLOW_SDC) $(DESIGN_FILE)
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC) $(DESIGN_FILE)
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
@@ -444,7 +444,9 @@ strap-current:
 # M7 straps come from the layout (scripts/m8_sources.py --edge-phases), and
 # the MCS store, at the foot of the row 77 um below phase 0's northmost VDD
 # strap, is farthest from a strap of either net at 0.07 (VDD) and 0.19 (VSS).
-GRID_PHASES = $(if $(FLOW_OUTLINE),0.07 0.19 0.25 0.5 0.75,0.25 0.5 0.75 0.79 0.92)
+# The speed grade's MCS store, lowered from the edge, is fed from both sides
+# and reads its worst at 0.1667 (VDD) and 0.4167 (VSS) in make grid-sweep.
+GRID_PHASES = $(if $(FLOW_OUTLINE),0.07 0.19 0.25 0.5 0.75,$(if $(FLOW_GRADE),0.1667 0.25 0.3333 0.4167 0.92,0.25 0.5 0.75 0.79 0.92))
 GRID = $(BUILD)/grid
 
 .PHONY: grid-phases

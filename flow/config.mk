@@ -76,3 +76,7 @@ override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLE
 ifeq ($(ESM_OUTLINE),wide)
 include $(dir $(DESIGN_CONFIG))wide.mk
 endif
+# and the speed grade its macro arrangement
+ifeq ($(ESM_GRADE),1200)
+include $(dir $(DESIGN_CONFIG))grade.mk
+endif

@@ -17,12 +17,15 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
-# settings of the flow
 # settings of the flow; the turned outline (ESM_OUTLINE=wide) overrides
-# some in flow/wide.mk
+# some in flow/wide.mk, and the speed grade (ESM_GRADE=1200) in flow/grade.mk
 set outline [expr {[info exists ::env(ESM_OUTLINE)] ? $::env(ESM_OUTLINE) : ""}]
+set grade [expr {[info exists ::env(ESM_GRADE)] ? $::env(ESM_GRADE) : ""}]
+set files flow/config.mk
+if {$outline eq "wide"} { lappend files flow/wide.mk }
+if {$grade eq "1200"} { lappend files flow/grade.mk }
 set settings {}
-foreach file [expr {$outline eq "wide" ? {flow/config.mk flow/wide.mk} : {flow/config.mk}}] {
+foreach file $files {
   set handle [open $file]
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
@@ -107,6 +110,9 @@ if {$outline eq "wide"} {
     u_mcs_store/u_sram {MX {} north}
   }
   set pairs {2}
+  if {[dict exists $settings MCS_TOP_GAP]} {
+    dict set expected u_mcs_store/u_sram {MX {} {}}
+  }
 }
 set edge_reach [expr {round(0.5 * $dbu)}]
 set boxes {}
@@ -140,6 +146,14 @@ if {$outline ne "wide"} {
     if {[dict exists $boxes $upper] && [dict exists $boxes $lower]
         && [[dict get $boxes $lower] yMax] > [[dict get $boxes $upper] yMin]} {
       fail "$lower is not below $upper"
+    }
+  }
+  # the speed grade's MCS store stands MCS_TOP_GAP below the north edge
+  if {[dict exists $settings MCS_TOP_GAP] && [dict exists $boxes u_mcs_store/u_sram]} {
+    set gap [um [expr {[$core yMax] - [[dict get $boxes u_mcs_store/u_sram] yMax]}]]
+    set want [dict get $settings MCS_TOP_GAP]
+    if {$gap < $want - 1e-6 || $gap > $want + $row_height + 1e-6} {
+      fail [format "u_mcs_store/u_sram stands %.3f um below the north edge, not %s" $gap $want]
     }
   }
 } elseif {[dict exists $boxes u_mcs_store/u_sram] && [dict exists $boxes u_vector_store/u_bank0_beat0]} {
