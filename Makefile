@@ -630,7 +630,7 @@ define apply_patches
 	cat $(1)/patch.log
 	sed 's@^rtl/@$(1)/src/rtl/@' $(1)/src/rtl/esm.f > $(1)/rtl.f
 	printf '%s\n' "-f $(1)/rtl.f" "-f tb/models.f" "$(1)/src/tb/esm_tb.sv" > $(1)/bench.f
-	python3 scripts/eco_design.py $(1)/src $(3) > $(1)/design.json
+	python3 scripts/eco_design.py $(1)/src > $(1)/design.json
 endef
 
 $(ECO_BUILD)/rtl.f $(ECO_BUILD)/bench.f $(ECO_BUILD)/design.json &: $(ECO_BUILD)/patch.sum
@@ -678,12 +678,13 @@ $(SPARES_BUILD)/routed.odb $(SPARES_BUILD)/routed.def $(SPARES_BUILD)/spares.rpt
 	  SPARE_DEF=$(abspath $(SPARES_BUILD)/routed.def) SPARE_REPORT=$(abspath $(SPARES_BUILD)/spares.rpt) \
 	  $(call ORFS_IN,$(SPARES_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/spares/spares.tcl) RUN_LOG_NAME_STEM=spares
 
-# The speed grade: both patches on a copy of its own, with clk at 833 ps in
-# its design file
-$(GRADE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+# The speed grade: both patches on a copy of its own, and a third that sets
+# clk's period in its design file to 833 ps
+GRADE_PATCHES = $(FIX_PATCHES) eco/grade_$(GRADE)/period.patch
+$(GRADE_BUILD)/patch.sum: $(GRADE_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 
 $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
-	$(call apply_patches,$(GRADE_BUILD),$(FIX_PATCHES),clk=0.833)
+	$(call apply_patches,$(GRADE_BUILD),$(GRADE_PATCHES))
 
 # The derivative: both patches on a copy of its own, at the release's period
 $(WIDE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)

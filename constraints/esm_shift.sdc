@@ -1,6 +1,7 @@
-# clocks
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name hclk -period 10000 [get_ports hclk]
+# clocks: both run at the tester's shift period in every configuration
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -50,8 +51,9 @@ set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
 set_output_delay {*}$fabric_clock -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
-# the tester holds rst_n while it shifts, so only a bound is kept on it
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds rst_n while it shifts. As in func, it is bounded by one
+# clk period, here the shift period.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 # the tester holds rst_n while it shifts, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 

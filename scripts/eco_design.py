@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """The design description of a patched copy of the project.
 
-Usage: eco_design.py SOURCE_DIR [CLOCK=PERIOD_NS ...] > design.json
+Usage: eco_design.py SOURCE_DIR > design.json
 
-SOURCE_DIR holds the copy, with its own design.json. Its RTL, bench, test
-data, specification and model are named in that copy; the flow settings and
-constraints stay those of the project. CLOCK=PERIOD_NS gives a clock port
-another period and target, as the 1.2 GHz speed grade does with clk=0.833.
-The constraints read clk's period from this file.
+SOURCE_DIR holds the copy, with its own design.json as its patches left it
+(the 1.2 GHz speed grade's sets clk's period). Its RTL, bench, test data,
+specification and model are named in that copy; the flow settings and
+constraints stay those of the project. The constraints read clk's period
+from this file.
 """
 
 import json
@@ -16,16 +16,10 @@ import sys
 
 
 def main():
-    if len(sys.argv) < 2:
+    if len(sys.argv) != 2:
         sys.exit(__doc__.strip())
     source = sys.argv[1]
     design = json.load(open(os.path.join(source, "design.json")))
-    for setting in sys.argv[2:]:
-        port, _, period = setting.partition("=")
-        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
-        if len(clocks) != 1 or not period:
-            sys.exit("eco_design: no single clock port %s, or no period in %s" % (port, setting))
-        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
 
     def moved(path):
         moved_path = os.path.join(source, path)
