@@ -393,13 +393,31 @@ own-checks:
 # which nothing may stay open and the figures are compared with
 # runs/signoff.csv. RECORD=1 renews that file, in a run without RELEASE.
 # The release and its ECOs are signed off in turn, each with its own
-# configuration, views and checks. The speed grade and the derivative do not
+# configuration, views and checks, and the last of them, the SATURATED
+# layout that integration receives, at its drop phases too. The speed grade
+# and the derivative do not
 # depend on that chain: their layouts are built beside the release's first
 # sign-off (the log in SIDE_LOG), and they are signed off after the chain,
 # since one whole sign-off runs at a time.
 SIDE_LOG = build/side.flow.log
 
-signoff: $(FINAL)
+# The six configurations with their sign-off folders and drop phases fill
+# about 50 GB of build/ at the peak (runs/release_1_5.rst). The target stops
+# at its start when the disk of build/ has less than SIGNOFF_DISK_GB free,
+# rather than hours later in a sign-off.
+SIGNOFF_DISK_GB = 60
+
+.PHONY: disk-check
+disk-check:
+	@mkdir -p build; \
+	free=$$(df -Pk build/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	if [ -z "$$free" ]; then echo "FAIL the free space of build/ cannot be read"; exit 1; fi; \
+	if [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	  echo "FAIL $$free GB free on the disk of build/, and make signoff needs $(SIGNOFF_DISK_GB) GB"; exit 1; \
+	fi; \
+	echo "disk: $$free GB free on the disk of build/, $(SIGNOFF_DISK_GB) GB needed"
+
+signoff: disk-check $(FINAL)
 	status=0; mkdir -p $(dir $(SIDE_LOG)); \
 	{ $(MAKE) --no-print-directory grade-final && $(MAKE) --no-print-directory wide-final; } > $(SIDE_LOG) 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
@@ -409,6 +427,7 @@ signoff: $(FINAL)
 	$(SPARES_MAKE) signoff-layout || status=1; \
 	$(MAKE) --no-print-directory fix-final || status=1; \
 	$(FIX_MAKE) signoff-layout || status=1; \
+	$(FIX_MAKE) grid-phases || status=1; \
 	side_status=0; wait $$side || side_status=1; \
 	tail -n 20 $(SIDE_LOG); [ $$side_status -eq 0 ] || { echo "FAIL the layouts of the speed grade or the derivative"; status=1; }; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
