@@ -479,6 +479,101 @@ stage, one cycle) could take a second pipeline stage; the products feed the
 cross terms one cycle later, which would add one cycle to the Gram unit's
 latency but not to its rate.
 
+The MCS store lowered
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 lays the grade out again, to give its drop margin at every phase
+of the assumed M8 grid. Release 1.3's layout read 1.95% at phase 0.79, 0.05
+points inside the limit. Its drop maps at five phases show one cause: every
+other SRAM stays at or below 0.71% on either rail, and the MCS store's figure
+follows the length of M7 strap between the store and the nearest feed point
+of the net. The store's supply is read at its centre, 3.3 um below the top
+of the core. At the phases where the M8 strap above it has left the core,
+the nearest feed is the one below:
+
+=======  ========================  =====
+Phase    VDD feed below, um        VDD
+=======  ========================  =====
+0.25     6.4                       1.26%
+0.5      11.8                      1.61%
+0.75     17.2                      1.91%
+0.79     18.1                      1.95%
+=======  ========================  =====
+
+The drop is thus about 0.88% plus 0.059% for each um of M7 to a feed on one
+side. A store whose centre lies a depth D below the top of the M7 straps
+always has a feed of each net within 21.6 um - D below it, and a second one
+above it at the phases where the strap above lies within D. With D at least
+half a pitch, one side is never more than 10.8 um away (at most 1.52% by the
+line above). Fed from both sides at distances a and 21.6 um - a, the store
+sees the two lengths in parallel, at most 5.4 um (about 1.20%).
+
+The grade's arrangement (flow/macros_grade.tcl, named by flow/grade.mk)
+places the store ``MCS_TOP_GAP`` = 18.09 um (67 rows) below the top of the
+core, at x unchanged, with its pins still facing the norm store. Its centre
+is then 21.2 um down, so the strap above is missing only over the last
+0.4 um of the pitch, where the one below lies within 0.4 um, and the store
+is fed from both sides at every other phase: about 1.2% expected at the
+worst phase. Half a pitch (10.8 um) would do for the drop, and was tried
+first, but the keep-outs block a pocket under 18 um above a macro
+(flow/macro_keepouts.tcl), and the end caps of the rows in it stood under
+the blockage, which stopped detailed placement (DPL-0033). With 18.09 um the
+pocket keeps its rows, 14.6 um long, and holds logic. The store's address,
+data and clock pins, at its south end, come 18 um closer to the logic below
+it, and its read path to the EESM unit gets no longer.
+
+The M7 straps stay those of the release (flow/straps_u.tcl): the straps of
+each net every 2.7 um from x = 111.9 to 133.5 um still cross the store,
+which moved only down, and the other SRAMs of the north edge read at most 0.71% in release
+1.3's maps. The die, the pin order and the pin places are release 1.2's
+(``make grade-check-pin-places``), and the constraints, flow settings and
+clock tree settings are unchanged.
+
+*Trial route.* ``make grade-final`` with the lowered store (release 1.5's
+working tree, before this section) placed, routed and finished the grade in
+under two minutes with no router marker. The floorplan check passes at
+56.6% utilization (57.0% in release 1.3) and no cell is SLVT (0 of 48,628
+logic cells; 177 in release 1.3). Sign-off's partial run
+(``--only parasitics,slack,clocks,electrical``) gave +32.5 ps of setup at SS
+in ``func`` (on the AHB request address into the core-side registers) and
++5.8 ps of hold at FF (the stream input ``res_in_data[43]`` into the result
+chain), with the clock and electrical checks passing. On that extraction
+the clock tree check gives 257.8 ps of insertion and 25.4 ps of skew at SS,
+155.2 ps and 20.3 ps at FF. The drop of that layout over the
+whole pitch (``make grade-grid-sweep``, every twelfth of the pitch and the
+edge phases of the release's die):
+
+=======  =====  =====
+Phase    VDD    VSS
+=======  =====  =====
+0        1.09%  0.95%
+0.0833   1.14%  1.03%
+0.1667   1.15%  1.11%
+0.25     1.14%  1.14%
+0.3333   1.11%  1.14%
+0.4167   1.05%  1.15%
+0.5      0.96%  1.11%
+0.5833   0.82%  1.02%
+0.6667   0.61%  0.91%
+0.73     0.72%  0.80%
+0.75     0.80%  0.78%
+0.79     0.87%  0.66%
+0.8333   0.91%  0.57%
+0.86     0.95%  0.67%
+0.9167   1.01%  0.83%
+0.92     1.02%  0.84%
+=======  =====  =====
+
+The MCS store is the worst point of the die at every phase.
+
+The worst phases are 0.1667 on VDD and 0.4167 on VSS, both at 1.15%,
+inside the aim of 1.70% by 0.55 points and the limit by 0.85, near the
+estimate of about 1.2%. The figure changes by at most 0.21 points between
+neighbouring samples, so no phase between them comes near 1.70%. ``make
+grade-signoff`` judges the drop at phases 0.1667, 0.25, 0.3333, 0.4167 and
+0.92, which hold the worst of both rails, besides phase 0 in the sign-off
+run itself.
+
 Derivative esm_wide
 -------------------
 
