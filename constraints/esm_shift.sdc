@@ -1,7 +1,20 @@
-# clocks: both run at the tester's shift period in every configuration
-set shift_period 10000
-create_clock -name clk -period $shift_period [get_ports clk]
-create_clock -name hclk -period $shift_period [get_ports hclk]
+# clk's functional period in ps, from the clocks of the configuration's
+# design file, which ESM_DESIGN names
+if {![info exists ::env(ESM_DESIGN)]} {
+  error "ESM_DESIGN does not name a design file, so clk has no period"
+}
+set design_handle [open $::env(ESM_DESIGN)]
+set design_text [read $design_handle]
+close $design_handle
+if {![regexp {\{[^{}]*"port"\s*:\s*"clk"[^{}]*\}} $design_text clk_entry]
+    || ![regexp {"period_ns"\s*:\s*([0-9.]+)[^0-9.eE]} $clk_entry -> clk_period_ns]} {
+  error "$::env(ESM_DESIGN) gives no period_ns for clk"
+}
+set clk_period [expr {round($clk_period_ns * 1000)}]
+
+# clocks: both shift at 10 ns in every configuration
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -51,9 +64,10 @@ set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
 set_output_delay {*}$fabric_clock -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
-# The tester holds rst_n while it shifts. As in func, it is bounded by one
-# clk period, here the shift period.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds rst_n while it shifts, and releases it ahead of capture
+# clocks at clk's functional period. Behind the synchronizer's bypass it
+# reaches every flop, so it keeps func's bound of one functional period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # the tester holds rst_n while it shifts, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
