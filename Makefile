@@ -24,7 +24,10 @@ SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) SIGNOFF_NAME=$(
   RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f DESIGN_FILE=$(ECO_BUILD)/design.json \
   TIMING_ECO= EXTRA_CHECKS=check-spares
 SPARE_SET = eco/spares/spare_set.txt
-SPARE_COVER = 31
+# The grade's lowered MCS store frees a pocket of logic at the north edge,
+# which takes one of 31 area groups, and a centre then fell inside the east
+# stack (runs/grade_mcs.rst), so the grade has one group more.
+SPARE_COVER = $(if $(FLOW_GRADE),32,31)
 SPARE_CONTROL = 6
 SPARE_LIMIT = 20
 
@@ -46,7 +49,7 @@ GRADE = 1200
 GRADE_NAME = $(DESIGN)_$(GRADE)
 GRADE_BUILD = build/$(GRADE_NAME)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) \
-  RTL_LIST=$(GRADE_BUILD)/rtl.f BENCH_LIST=$(GRADE_BUILD)/bench.f FLOW_GRADE=$(GRADE) \
+  RTL_LIST=$(GRADE_BUILD)/rtl.f BENCH_LIST=$(GRADE_BUILD)/bench.f \
   EXTRA_CHECKS="check-spares check-pin-places"
 
 # Release 1.4: the derivative esm_wide, the function of release 1.2 at
@@ -72,7 +75,9 @@ export ESM_OUTLINE = $(FLOW_OUTLINE)
 FLOW_SDC = constraints/esm_flow.sdc
 DESIGN_FILE = $(firstword $(wildcard $(BUILD)/design.json) design.json)
 export ESM_DESIGN = $(abspath $(DESIGN_FILE))
-FLOW_GRADE =
+# every make in the grade's folder, the checks of its faults included, takes
+# the grade's settings
+FLOW_GRADE = $(if $(filter $(BUILD),$(GRADE_BUILD)),$(GRADE))
 export ESM_GRADE = $(FLOW_GRADE)
 
 # clk's period from the design file, times the factor given (1 for ns, 1000
@@ -465,7 +470,7 @@ strap-current:
 # strap, is farthest from a strap of either net at 0.07 (VDD) and 0.19 (VSS).
 # The speed grade's MCS store, lowered from the edge, is fed from both sides
 # and reads its worst at 0.1667 (VDD) and 0.4167 (VSS) in make grid-sweep.
-GRID_PHASES = $(if $(FLOW_OUTLINE),0.07 0.19 0.25 0.5 0.75,$(if $(FLOW_GRADE),0.1667 0.25 0.3333 0.4167 0.92,0.25 0.5 0.75 0.79 0.92))
+GRID_PHASES = $(if $(FLOW_OUTLINE),0.07 0.19 0.25 0.5 0.75,$(if $(FLOW_GRADE),0.1667 0.25 0.3333 0.375 0.4167,0.25 0.5 0.75 0.79 0.92))
 GRID = $(BUILD)/grid
 
 .PHONY: grid-phases

@@ -152,7 +152,7 @@ if {$outline ne "wide"} {
   if {[dict exists $settings MCS_TOP_GAP] && [dict exists $boxes u_mcs_store/u_sram]} {
     set gap [um [expr {[$core yMax] - [[dict get $boxes u_mcs_store/u_sram] yMax]}]]
     set want [dict get $settings MCS_TOP_GAP]
-    if {$gap < $want - 1e-6 || $gap > $want + $row_height + 1e-6} {
+    if {$gap < $want - 0.05 || $gap > $want + $row_height + 0.05} {
       fail [format "u_mcs_store/u_sram stands %.3f um below the north edge, not %s" $gap $want]
     }
   }

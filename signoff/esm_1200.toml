@@ -66,3 +66,11 @@ command = "make check-spares AS_BUILT=1 BUILD=build/esm_1200"
 says = "FAIL spares: largest distance"
 release = true
 needs = ["build/esm_1200/final.def"]
+
+[[fault]]
+name = "grade_mcs_at_edge"
+build = "python3 tests/faults/raise_mcs.py build/esm_1200/final.def"
+command = "make check-floorplan AS_BUILT=1 BUILD=build/esm_1200 FLOORPLAN_DEF=build/esm_1200/final.def"
+says = "FAIL u_mcs_store/u_sram stands"
+release = true
+needs = ["build/esm_1200/final.def"]
