@@ -12,8 +12,10 @@ the hand-off views of release 1.1, and a fifth (S12 and S13) from the spare
 cells and the metal-only change of release 1.2. The derivative esm_wide
 adds a sixth: W1 and W2 from a review of its definition, and W3 to W5 from
 the review of its floorplan, pin, grid and clock plan before its first
-routed run, which worked the cases of the plan alone. All are kept in the
-same form.
+routed run, which worked the cases of the plan alone. The speed grade's
+lowered MCS store of release 1.5 adds G1, from a review of its plan and
+trial route before the routed run by a reader with no part in the change.
+All are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +301,26 @@ same form.
      - The plan gives both halves and the estimate (about 490 ps). The sum is
        timed between two copies on the delivered Liberty views.
      - ``make wide-check-ports``
+   * - G1
+     - On the grade's trial route with the MCS store lowered, the spare
+       distance check failed: one logic cell at (140.3, 35.5) um stood
+       22.0 um from its nearest group (limit 20 um), since the pocket above
+       the store took one of the 31 area groups and the centre of another
+       fell inside the lower SRAM of the east stack. The review also found
+       that the grade's drop phases in make did not hold the sweep's worst
+       (0.1667 VDD, 0.4167 VSS), that the grade's settings followed a make
+       argument rather than the build folder (a floorplan check of the grade
+       without it failed, and no fault covered the new check), that the
+       depth check allowed no placement snap below the set gap, and that the
+       plan's depths, the rows of the pocket and the trial's worst path
+       were misstated.
+     - major
+     - The grade places 32 area groups (farthest cell 18.13 um). Its drop
+       phases are 0.1667, 0.25, 0.3333, 0.375 and 0.4167. ``FLOW_GRADE``
+       follows the build folder, as the outline does, and the fault
+       grade_mcs_at_edge puts the store back at the edge and expects the
+       floorplan check to fail. The depth check allows 0.05 um below the
+       gap, and the plan gives the snapped depth (18.30 um), the centre
+       (21.31 um) and the phases without a strap above.
+     - ``make grade-check-spares``, ``make grade-grid-phases`` and the fault
+       grade_mcs_at_edge in the grade's record run (runs/grade_mcs.rst)

@@ -487,38 +487,41 @@ of the assumed M8 grid. Release 1.3's layout read 1.95% at phase 0.79, 0.05
 points inside the limit. Its drop maps at five phases show one cause: every
 other SRAM stays at or below 0.71% on either rail, and the MCS store's figure
 follows the length of M7 strap between the store and the nearest feed point
-of the net. The store's supply is read at its centre, 3.3 um below the top
+of the net. The store's supply is read at its centre, 3.2 um below the top
 of the core. At the phases where the M8 strap above it has left the core,
 the nearest feed is the one below:
 
 =======  ========================  =====
 Phase    VDD feed below, um        VDD
 =======  ========================  =====
-0.25     6.4                       1.26%
-0.5      11.8                      1.61%
-0.75     17.2                      1.91%
-0.79     18.1                      1.95%
+0.25     6.5                       1.26%
+0.5      11.9                      1.61%
+0.75     17.3                      1.91%
+0.79     18.2                      1.95%
 =======  ========================  =====
 
 The drop is thus about 0.88% plus 0.059% for each um of M7 to a feed on one
-side. A store whose centre lies a depth D below the top of the M7 straps
-always has a feed of each net within 21.6 um - D below it, and a second one
-above it at the phases where the strap above lies within D. With D at least
-half a pitch, one side is never more than 10.8 um away (at most 1.52% by the
-line above). Fed from both sides at distances a and 21.6 um - a, the store
+side. For a store whose centre lies a depth D below the top of the M7
+straps, the strap above feeds it at the phases where it lies within D, and
+where it does not, the one below lies within 21.6 um - D. With D at least
+half a pitch, a feed of each net is thus never more than 10.8 um away (at
+most 1.52% by the line above). Fed from both sides at distances a and 21.6 um - a, the store
 sees the two lengths in parallel, at most 5.4 um (about 1.20%).
 
 The grade's arrangement (flow/macros_grade.tcl, named by flow/grade.mk)
-places the store ``MCS_TOP_GAP`` = 18.09 um (67 rows) below the top of the
-core, at x unchanged, with its pins still facing the norm store. Its centre
-is then 21.2 um down, so the strap above is missing only over the last
-0.4 um of the pitch, where the one below lies within 0.4 um, and the store
-is fed from both sides at every other phase: about 1.2% expected at the
-worst phase. Half a pitch (10.8 um) would do for the drop, and was tried
+lowers the store by ``MCS_TOP_GAP`` = 18.09 um (67 rows), at x unchanged,
+with its pins still facing the norm store. Snapped to the placement grid,
+its top stands 18.30 um below the top of the core and its centre 21.31 um
+below the top of the M7 straps. The strap above is then missing only over
+0.29 um of the pitch (phases 0.786 to 0.800 for VDD, and 0.911 to 0.925 for
+VSS, whose straps lie 2.7 um north of VDD's), where the one below lies
+within 0.3 um, and the store is fed from both sides at every other phase:
+about 1.2% expected at the worst phase. Half a pitch (10.8 um) would do for the drop, and was tried
 first, but the keep-outs block a pocket under 18 um above a macro
 (flow/macro_keepouts.tcl), and the end caps of the rows in it stood under
 the blockage, which stopped detailed placement (DPL-0033). With 18.09 um the
-pocket keeps its rows, 14.6 um long, and holds logic. The store's address,
+pocket keeps its rows (18.5 um long, x = 105.9 to 124.5 um) and holds
+logic. The store's address,
 data and clock pins, at its south end, come 18 um closer to the logic below
 it, and its read path to the EESM unit gets no longer.
 
@@ -526,18 +529,34 @@ The M7 straps stay those of the release (flow/straps_u.tcl): the straps of
 each net every 2.7 um from x = 111.9 to 133.5 um still cross the store,
 which moved only down, and the other SRAMs of the north edge read at most 0.71% in release
 1.3's maps. The die, the pin order and the pin places are release 1.2's
-(``make grade-check-pin-places``), and the constraints, flow settings and
-clock tree settings are unchanged.
+(``make grade-check-pin-places``), and the flow and clock tree settings are
+unchanged. The constraints are release 1.4's, but for the bound on
+``rst_n`` in shift, which now takes ``clk``'s functional period from the
+design file as func does (833 ps here, 943 ps before).
+
+The pocket takes one of the 31 area groups of spare cells, and with 31 the
+centre of another fell inside the lower SRAM of the east stack, so that its
+cells went in 7.8 um away and one logic cell stood 22.0 um from its nearest
+group (limit 20 um). The grade therefore places 32 area groups
+(``SPARE_COVER``), 38 groups in all, which brings the farthest cell to
+18.13 um.
 
 *Trial route.* ``make grade-final`` with the lowered store (release 1.5's
 working tree, before this section) placed, routed and finished the grade in
-under two minutes with no router marker. The floorplan check passes at
+under two minutes with no router marker, first with 31 area groups of
+spares and then, after the review, with 32 (the same layout but the spares).
+The figures below are those of the first unless stated. The floorplan check passes at
 56.6% utilization (57.0% in release 1.3) and no cell is SLVT (0 of 48,628
 logic cells; 177 in release 1.3). Sign-off's partial run
 (``--only parasitics,slack,clocks,electrical``) gave +32.5 ps of setup at SS
-in ``func`` (on the AHB request address into the core-side registers) and
-+5.8 ps of hold at FF (the stream input ``res_in_data[43]`` into the result
-chain), with the clock and electrical checks passing. On that extraction
+in ``func`` (``u_ingest/vector_data[126]`` into the squares of the norm
+unit) and +5.8 ps of hold at FF (the stream input ``res_in_data[43]`` into
+the result chain), with the clock and electrical checks passing. In shift,
+with the bound of 833 ps on ``rst_n``, setup is +265.4 ps at SS. Every
+path from the MCS store's read data keeps at least +183.8 ps of setup at SS
+(into the register read data) and +211.0 ps of hold at FF
+(scripts/eco_paths.tcl with the store as the prefix, on the trial's
+extraction). On that extraction
 the clock tree check gives 257.8 ps of insertion and 25.4 ps of skew at SS,
 155.2 ps and 20.3 ps at FF. The drop of that layout over the
 whole pitch (``make grade-grid-sweep``, every twelfth of the pitch and the
@@ -569,10 +588,11 @@ The MCS store is the worst point of the die at every phase.
 The worst phases are 0.1667 on VDD and 0.4167 on VSS, both at 1.15%,
 inside the aim of 1.70% by 0.55 points and the limit by 0.85, near the
 estimate of about 1.2%. The figure changes by at most 0.21 points between
-neighbouring samples, so no phase between them comes near 1.70%. ``make
-grade-signoff`` judges the drop at phases 0.1667, 0.25, 0.3333, 0.4167 and
-0.92, which hold the worst of both rails, besides phase 0 in the sign-off
-run itself.
+neighbouring samples, and a parabola through the three highest VSS samples
+peaks at about 1.150% near phase 0.38, so no phase between them comes near
+1.70%. ``make grade-signoff`` judges the drop at phases 0.1667, 0.25,
+0.3333, 0.375 and 0.4167, which hold the worst of both rails, besides
+phase 0 in the sign-off run itself.
 
 Derivative esm_wide
 -------------------
