@@ -487,6 +487,7 @@ grid-phases: $(BUILD)/final.def
 	done; \
 	status=0; pids=; \
 	for phase in $$phases; do \
+	  rm -rf $(GRID)/$$phase; \
 	  signoff run $(GRID)/esm_$$phase.toml --only ir -j 3 --out $(GRID)/$$phase > $(GRID)/$$phase.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -516,7 +517,7 @@ grid-sweep:
 	    --out $(SWEEP)/esm_$$phase.toml || exit 1; \
 	done; \
 	printf '%s\n' $$phases | xargs -P $(SWEEP_JOBS) -I PHASE sh -c \
-	  '$(SIGNOFF_RUN) $(SWEEP)/esm_PHASE.toml --only ir -j $(SWEEP_THREADS) --out $(SWEEP)/PHASE > $(SWEEP)/PHASE.log 2>&1'; \
+	  'rm -rf $(SWEEP)/PHASE; $(SIGNOFF_RUN) $(SWEEP)/esm_PHASE.toml --only ir -j $(SWEEP_THREADS) --out $(SWEEP)/PHASE > $(SWEEP)/PHASE.log 2>&1'; \
 	status=0; python3 scripts/drop_table.py --dir $(SWEEP) $$phases > $(SWEEP)/table.txt || status=1; \
 	cat $(SWEEP)/table.txt; exit $$status
 
