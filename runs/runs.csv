@@ -39,3 +39,9 @@ wide_record,cadb0f3,sign-off of the derivative esm_wide (record run; drop at nin
 drc_draws_1_4,5f7c752,DRC draws on the three hand-off layouts (windows checked: SATURATED 228; grade 220; derivative 191 of 330),,,,,0,
 grade_edge_phases,31f942a,drop at the south-edge phases 0.73 and 0.86 on the grade (1.88% and 1.85%) and the SATURATED layout (1.65% and 1.63%),,,,,,
 release_1_4,31f942a,release run: all six configurations pass under the release bars (the grade and the derivative in make calls of their own after a full disk stopped the first),21.4,0,7.5,,0,
+drop_sweep_saturated,75f600f,drop over the whole pitch of the SATURATED layout (16 phases; worst 1.72% VDD at 0.79 and 1.71% VSS at 0.92),,,,,,
+drop_sweep_wide,75f600f,drop over the whole pitch of the derivative (16 phases; worst 1.00% VDD at 0.1667 and 1.06% VSS at 0.25),,,,,,
+grade_mcs_trial,4244d62,grade trial route with the MCS store 18.09 um below the north edge (sweep worst 1.15% at 0.1667 VDD and 0.4167 VSS; spare distance 22.02 um with 31 groups),32.5,0,5.8,0,0,
+grade_1_5_record,b99abb1,sign-off of the grade's new layout (record run; 32 area groups of spares; drop at five phases worst 1.15% at 0.1667),32.5,0,5.8,0,0,7939.8
+drop_sweep_1200,1987cdf,drop over the whole pitch of the grade's final layout (16 phases; worst 1.15% VDD at 0.1667 and VSS at 0.4167),,,,,,
+drc_draws_1_5,e19c9f7,DRC draws on the grade's new layout (record run and seeds 24 18 16; windows checked 148 of 330),,,,,0,

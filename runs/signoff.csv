@@ -17,20 +17,20 @@ esm,timed_endpoints,41603
 esm,wire_length_um,376430
 esm_1200,bench_lanes,4
 esm_1200,bench_pass_cycles,31860
-esm_1200,cell_area_um2,8060.29
+esm_1200,cell_area_um2,7939.79
 esm_1200,core_area_um2,30481
 esm_1200,die_area_um2,31255.8
 esm_1200,excepted_endpoints,1555
 esm_1200,exceptions,13
-esm_1200,hold_slack_ns,0.008138
-esm_1200,max_delays_ns,4.276
+esm_1200,hold_slack_ns,0.005823
+esm_1200,max_delays_ns,3.333
 esm_1200,pass_cycle_ratio,1.00365
 esm_1200,period_ns,0.833
-esm_1200,power_mw,78.271
-esm_1200,setup_slack_ns,0.035273
+esm_1200,power_mw,77.5109
+esm_1200,setup_slack_ns,0.032508
 esm_1200,synth_cells,42789
 esm_1200,timed_endpoints,41603
-esm_1200,wire_length_um,384153
+esm_1200,wire_length_um,376279
 esm_counter_clear,bench_lanes,4
 esm_counter_clear,bench_pass_cycles,31860
 esm_counter_clear,cell_area_um2,7691.18
