@@ -189,6 +189,9 @@ Release 1.3 adds the 1.2 GHz speed grade, whose set ``make grade-views``
 writes into build/esm_1200/views/, checked against the grade's own sign-off
 run (build/signoff/esm_1200/report.json). It is the function of release 1.2
 laid out again from its own synthesis at 833 ps, and holds the same files.
+Release 1.5 lays it out once more, with the MCS store 18.3 um below the
+north edge of the core (doc/plan.rst, "The MCS store lowered"), and its
+set replaces release 1.3's; the figures below are release 1.5's.
 Its netlist, DEF, GDS, SPEF and Liberty are its own, and none of them mixes
 with the release 1.2 set. The cell is still named ``esm``.
 
@@ -200,29 +203,31 @@ differ in timing and power:
   compares every signal pin's layer and rectangle and the outline with
   flow/esm_1_2_pins.txt, written from release 1.2's abstract. The M7
   supply straps, and so the supply pins, stand where they stand in release
-  1.2. The grade's esm.lef differs from 1.2's only in two obstructions over
-  the whole die on the SLVT implant layers (SLVTN, SLVTP), which its 177
-  SLVT cells bring.
+  1.2. The grade has no SLVT cell, and its esm.lef is byte-identical to
+  release 1.2's (release 1.3's had two obstructions on the SLVT implant
+  layers).
 * The Liberty views are the grade's: ``clk`` at 833 ps, and on the stream
-  path that binds between two copies the clock-to-output at SS is 469.8 ps
-  (``ing_out_data[0]``) against 510.2 ps (``ing_out_tag[7]``) in release
+  path that binds between two copies the clock-to-output at SS is 465.7 ps
+  (``ing_out_data[51]``) against 510.2 ps (``ing_out_tag[7]``) in release
   1.2, since the grade's output cones are faster. Between two copies of the
-  grade at 833 ps the stream paths keep 326.4 ps of setup slack at SS and
-  101.4 ps of hold slack at FF (``make grade-check-ports``). The AHB-Lite
+  grade at 833 ps the stream paths keep 361.6 ps of setup slack at SS and
+  88.0 ps of hold slack at FF (``make grade-check-ports``). The AHB-Lite
   port is timed on ``hclk`` at 400 MHz as before.
 * The SDC files are written from the release's constraints, which take
   ``clk``'s period from the grade's design file. esm_func.sdc therefore
   holds ``clk`` at 833 ps and bounds ``rst_n`` and the ``hclk`` to ``clk``
-  crossing at one period (833 ps). The shift constraints are the release's.
-* Power on the sign-off workload at TT is 78.3 mW against 67.7 mW (the SRAM
+  crossing at one period (833 ps). esm_shift.sdc shifts at 10 ns as the
+  release's does, and bounds ``rst_n`` at the same functional period.
+* Power on the sign-off workload at TT is 77.5 mW against 67.7 mW (the SRAM
   powers that the specification states, scaled by 1.2 / 1.06, and the
   logic's switching at the faster clock); leakage is 1.06 against 1.05 mW.
-  Each M7 strap passes up to 10.0 mA (VDD at x = 3.8 um) where release 1.2's
+  Each M7 strap passes up to 9.9 mA (VDD at x = 3.8 um) where release 1.2's
   passed up to 9.0 mA, 112 mA in all on each rail. The drop on the assumed
-  M8 grid reads 0.77% at phase 0 and up to 1.95% at the worst phase, against
-  1.72% for release 1.2, so the chip's M8 and M9 grid has less room above
-  the grade: judge the chip's grid drop against 2% less 1.95% where a row of
-  the grade stands.
+  M8 grid reads 1.09% at phase 0 and at most 1.15% over the whole
+  pitch, against 1.72% for release 1.2 (the table under Supply), so the
+  chip's M8 and M9 grid has more room above the grade than above release
+  1.2: judge the chip's grid drop against 2% less 1.15% where a
+  row of the grade stands.
 
 A row holds one grade. The stream paths between neighbours are timed only
 between copies of the same grade (a release 1.2 block, run at 1.2 GHz, would
@@ -296,12 +301,23 @@ via wherever an M8 strap crosses an M7 strap of its net.
 The drop analysis of the block assumes M8 straps in VDD and VSS pairs 2.7 um
 apart, a pair every 21.6 um, with the northmost VDD strap 4.32 um below the
 top of the core (die y 211.14 um). The phase of that grid against the block
-is the chip's choice, so ``make grid-phases`` repeats the analysis with the
-pairs moved south by 0.25, 0.5, 0.75, 0.79 and 0.92 of their pitch. The last
-two are the worst for the SRAMs at the top edge, just before the northmost
-VDD or VSS strap leaves the block. The block holds 2% at every phase
-(runs/release_1_0.rst), so the chip's M8 grid may take any phase at that
-pitch. A coarser M8 pitch, or one without a strap of each net within 21.6 um
+is the chip's choice. ``make grid-sweep`` repeats the analysis over the whole
+pitch, with the pairs moved south by every twelfth of it and by the phases
+at which a strap enters or leaves the M7 straps at either end, and ``make
+grid-phases`` judges a shorter list in each sign-off that holds the sweep's
+worst phase. On the three layouts that integration receives the worst point
+is the MCS store at every phase:
+
+=======================  ===============  ===============  =============================
+Layout                   Worst VDD        Worst VSS        Sweep
+=======================  ===============  ===============  =============================
+release 1.2 (SATURATED)  1.72% at 0.79    1.71% at 0.92    runs/drop_sweep_saturated.txt
+esm_1200 (release 1.5)   1.15% at 0.1667  1.15% at 0.4167  runs/drop_sweep_1200.txt
+esm_wide                 1.00% at 0.1667  1.06% at 0.25    runs/drop_sweep_wide.txt
+=======================  ===============  ===============  =============================
+
+Each holds 2% at every phase, so the chip's M8 grid may take any phase at
+that pitch. A coarser M8 pitch, or one without a strap of each net within 21.6 um
 of the top edge, must be judged again. The drop of the chip's own M8 and M9
 grid comes on top of the block's, and the two must be budgeted together.
 
@@ -353,23 +369,25 @@ adds for each (3.0 mW for each 256x128, 2.0 mW for the 256x64 and 0.5 mW
 for the 64x28 at 1.06 GHz, scaled by 1.2 / 1.06 for the 1.2 GHz grade), so
 it is an estimate and errs high. Leakage is contained in the groups.
 
-====================  ===========  =========  ==========
-Group, mW             Release 1.2  esm_1200   esm_wide
-====================  ===========  =========  ==========
-clock tree            3.55         4.04       3.59
-sequential            10.11        12.03      9.97
-combinational         9.32         11.67      9.34
-SRAMs (macros)        44.71        50.53      44.83
-total                 67.69        78.27      67.73
-of it leakage         1.05         1.06       1.05
-logic (total − SRAMs) 22.98        27.74      22.90
-====================  ===========  =========  ==========
+=====================  ===========  ========  ========
+Group, mW              Release 1.2  esm_1200  esm_wide
+=====================  ===========  ========  ========
+clock tree             3.55         4.09      3.59
+sequential             10.11        11.86     9.97
+combinational          9.32         11.06     9.34
+SRAMs (macros)         44.71        50.50     44.83
+total                  67.69        77.51     67.73
+of it leakage          1.05         1.06      1.05
+logic (total − SRAMs)  22.98        27.01     22.90
+=====================  ===========  ========  ========
 
 Of the SRAMs' part, the specification's additions are 20.50 mW (release 1.2
 and esm_wide) and 23.24 mW (esm_1200), and the views give the rest, 24.21,
-27.29 and 24.33 mW. The logic of the derivative draws what release 1.2's
-does within 0.1 mW, with 3% less wire (367,963 against 378,715 um). The figures are those of the release run of
-release 1.4 (runs/release_1_4.rst).
+27.26 and 24.33 mW. The logic of the derivative draws what release 1.2's
+does within 0.1 mW, with 3% less wire (367,963 against 378,715 um). The
+figures of release 1.2 and the derivative are those of the release run of
+release 1.4 (runs/release_1_4.rst), and the grade's those of its record run
+of release 1.5 (runs/grade_mcs.rst).
 
 Reset of the row
 ----------------

@@ -433,7 +433,8 @@ caps of 350 and 80 ps, and the failing ends are not in one place of the tree
 that a skew could serve without taking the same time from the next stage
 (the products feed the cross terms one cycle later).
 
-*Outline, macros and pins.* Unchanged: the release die and macro places,
+*Outline, macros and pins.* Unchanged in release 1.3 (release 1.5 lowers
+the MCS store): the release die and macro places,
 and the pins at release 1.2's positions (flow/pins.tcl places them from the
 die and the grid alone; ``make check-pin-places`` compares them with
 flow/esm_1_2_pins.txt, written from release 1.2's abstract).
@@ -464,6 +465,7 @@ MCS SRAM already carry its current, and the next step, M7 pairs every
 floorplan's structure, which the figures do not call for. The thin margin is
 an open point of the grade: ``make grade-grid-phases`` judges every phase on
 each routed layout of the grade, and a layout over 2% at any phase fails.
+Release 1.5 took the second step (below, "The MCS store lowered").
 
 *Trial route.* Before this plan was written, the placement above was routed
 once through the release flow with the SLVT swap off, to read the drop at
@@ -663,18 +665,18 @@ address and control pins at its south end. The channels and the gaps between
 pairs are narrower than 14 um with the 2 um halos, so they hold no rows and
 carry placement blockages.
 
-=================  ==========  ===========  ==========
-SRAM               Turned      x, um        y, um
-=================  ==========  ===========  ==========
-B0.0 (bank0_beat0)  R180       1.080        59.160
-B1.0 (bank1_beat0)  MX         32.778       59.160
-B0.1 (bank0_beat1)  R180       51.516       59.160
-B1.1 (bank1_beat1)  MX         83.214       59.160
-B0.2 (bank0_beat2)  R180       101.952      59.160
-B1.2 (bank1_beat2)  MX         133.650      59.160
-norm store          MX         198.720      101.256
-MCS store           MX         200.826      59.160
-=================  ==========  ===========  ==========
+==================  ======  =======  =======
+SRAM                Turned  x, um    y, um
+==================  ======  =======  =======
+B0.0 (bank0_beat0)  R180    1.080    59.160
+B1.0 (bank1_beat0)  MX      32.778   59.160
+B0.1 (bank0_beat1)  R180    51.516   59.160
+B1.1 (bank1_beat1)  MX      83.214   59.160
+B0.2 (bank0_beat2)  R180    101.952  59.160
+B1.2 (bank1_beat2)  MX      133.650  59.160
+norm store          MX      198.720  101.256
+MCS store           MX      200.826  59.160
+==================  ======  =======  =======
 
 The pairs and their channels take 150.4 um, the column 16.7 um, and the
 logic east of the pairs is 44 um wide between halos. The read bus of each

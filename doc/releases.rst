@@ -4,16 +4,57 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 lays out the speed grade esm_1200 anew, with the MCS SRAM moved
-half a pitch of the assumed M8 grid below the north edge to cut its drop
-from 1.95%. It judges the drop of all three hand-off layouts over the whole
-M8 pitch, at every twelfth of it and at the edge phases, and closes two
-loose ends of the constraints (the source of the grade's clock period and
-the ``rst_n`` bound in shift). A check of the free disk space is added at
-the start of ``make signoff``, and the release is signed off in one
-uninterrupted release run.
+Release 1.5 lays the speed grade esm_1200 out again, to give its drop
+margin at every phase of the assumed M8 grid. Release 1.3's layout read
+1.95% at phase 0.79 (limit 2%), at the MCS store against the north edge of
+the core, up to 18 um of M7 strap away from its nearest feed. The grade's
+own arrangement (flow/macros_grade.tcl, set in flow/grade.mk) lowers the
+store by 18.09 um, so that the M8 grid feeds it from both sides at nearly
+every phase (doc/plan.rst, "The MCS store lowered"; runs/grade_mcs.rst;
+review row G1 in doc/design_review.rst). The plan, the review and the
+trial route were committed before the routed run. The grade places 32 area
+groups of spares in place of 31, and its final DEF is 6df175be80e1e4f7.
+Release 1.3's grade stays buildable from its commit (6c26671), and its
+records stand as they are.
 
-Its record is runs/release_1_5.rst.
+=========================  ============  ==============
+Grade figure               Release 1.3   Release 1.5
+=========================  ============  ==============
+worst drop over the pitch  1.95% (0.79)  1.15% at 0.1667
+setup at SS (func)         +35.3 ps      +32.5 ps
+hold at FF                 +8.1 ps       +5.8 ps
+utilization                57.0%         56.6%
+SLVT cells                 177           0
+power at TT                78.3 mW       77.5 mW
+=========================  ============  ==============
+
+The drop of the three hand-off layouts was judged over the whole pitch for
+the first time, at every twelfth of it and at the phases where a strap
+enters or leaves at either end (``make grid-sweep``, 16 phases each): the
+SATURATED layout at most 1.72% (VDD, phase 0.79), the grade 1.15% (VDD at phase 0.1667, and VSS 1.15% at 0.4167),
+and the derivative 1.06% (VSS, phase 0.25), always at the MCS store
+(runs/drop_sweep_saturated.txt, runs/drop_sweep_1200.txt,
+runs/drop_sweep_wide.txt). No phase of a released layout is over 2%. The
+drop phases of ``make signoff`` hold each layout's worst phase, and the
+SATURATED layout is now judged at its phases in the release run as well.
+
+Two loose ends of the constraints were closed. The grade's 833 ps comes
+from a patch of its design file (eco/grade_1200/period.patch), applied after
+the two ECO patches, in place of an argument in the Makefile, and
+constraints/esm_shift.sdc bounds ``rst_n`` at ``clk``'s functional period
+from the design file, as func does (943 ps in the 1.06 GHz configurations as
+before, 833 ps in the grade). The other five final DEFs keep their
+checksums.
+
+``make signoff`` now stops at its start when the disk of build/ has less
+free space than the run needs (``SIGNOFF_DISK_GB``), which was seen to fail
+with the threshold set above the free space. The release run, one
+uninterrupted ``make signoff RELEASE=1`` from a clean clone, is recorded in
+runs/release_1_5.rst.
+
+The grade's new layout was checked by DRC in its record run and three
+further draws, 148 of its 330 windows (runs/drc_draws_1_5.rst);
+the 220 windows of release 1.3's draws were of the old layout.
 
 Release 1.4
 -----------
