@@ -317,7 +317,9 @@ esm_wide                 1.00% at 0.1667  1.06% at 0.25    runs/drop_sweep_wide.
 =======================  ===============  ===============  =============================
 
 Each holds 2% at every phase, so the chip's M8 grid may take any phase at
-that pitch. A coarser M8 pitch, or one without a strap of each net within 21.6 um
+that pitch. Between the sweep's steps the figure can be a little higher: on
+the derivative, phase 0.19 of its list in make reads 1.0641% on VSS, 0.001
+points above the sweep's worst at 0.25. A coarser M8 pitch, or one without a strap of each net within 21.6 um
 of the top edge, must be judged again. The drop of the chip's own M8 and M9
 grid comes on top of the block's, and the two must be budgeted together.
 

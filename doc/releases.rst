@@ -31,8 +31,10 @@ power at TT                78.3 mW       77.5 mW
 The drop of the three hand-off layouts was judged over the whole pitch for
 the first time, at every twelfth of it and at the phases where a strap
 enters or leaves at either end (``make grid-sweep``, 16 phases each): the
-SATURATED layout at most 1.72% (VDD, phase 0.79), the grade 1.15% (VDD at phase 0.1667, and VSS 1.15% at 0.4167),
-and the derivative 1.06% (VSS, phase 0.25), always at the MCS store
+SATURATED layout at most 1.72% (VDD, phase 0.79), the grade 1.15% (VDD at
+phase 0.1667, and VSS 1.15% at 0.4167), and the derivative 1.06% (VSS,
+phase 0.25; 0.19 of its list in make reads 0.001 points more), always at
+the MCS store
 (runs/drop_sweep_saturated.txt, runs/drop_sweep_1200.txt,
 runs/drop_sweep_wide.txt). No phase of a released layout is over 2%. The
 drop phases of ``make signoff`` hold each layout's worst phase, and the
@@ -47,10 +49,15 @@ before, 833 ps in the grade). The other five final DEFs keep their
 checksums.
 
 ``make signoff`` now stops at its start when the disk of build/ has less
-free space than the run needs (``SIGNOFF_DISK_GB``), which was seen to fail
-with the threshold set above the free space. The release run, one
-uninterrupted ``make signoff RELEASE=1`` from a clean clone, is recorded in
-runs/release_1_5.rst.
+free space than the run needs (``SIGNOFF_DISK_GB`` = 60 GB), which was seen
+to fail with the threshold set above the free space. The release run is
+commit a24c102 (runs/release_1_5.rst): one uninterrupted ``make signoff
+RELEASE=1 THREADS=8`` from a clean clone, 08:28 to 12:09, gave ``SIGNOFF
+PASS`` under the release bars for esm, esm_counter_clear, esm_spares,
+esm_status_saturated, esm_1200 and esm_wide, with every fault caught (the
+grade's new one among them), every own check passing, every drop phase
+within 2% and every final DEF at its recorded checksum. Its build folder
+took at most 43.2 GB of disk at the peak.
 
 The grade's new layout was checked by DRC in its record run and three
 further draws, 148 of its 330 windows (runs/drc_draws_1_5.rst);

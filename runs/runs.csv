@@ -45,3 +45,4 @@ grade_mcs_trial,4244d62,grade trial route with the MCS store 18.09 um below the 
 grade_1_5_record,b99abb1,sign-off of the grade's new layout (record run; 32 area groups of spares; drop at five phases worst 1.15% at 0.1667),32.5,0,5.8,0,0,7939.8
 drop_sweep_1200,1987cdf,drop over the whole pitch of the grade's final layout (16 phases; worst 1.15% VDD at 0.1667 and VSS at 0.4167),,,,,,
 drc_draws_1_5,e19c9f7,DRC draws on the grade's new layout (record run and seeds 24 18 16; windows checked 148 of 330),,,,,0,
+release_1_5,a24c102,release run: all six configurations pass under the release bars in one uninterrupted make signoff RELEASE=1 (221 minutes; peak disk 43.2 GiB),21.4,0,7.5,,0,
