@@ -407,7 +407,7 @@ own-checks:
 SIDE_LOG = build/side.flow.log
 
 # The six configurations with their sign-off folders and drop phases fill
-# about 50 GB of build/ at the peak (runs/release_1_5.rst). The target stops
+# about 43 GB of build/ at the peak (runs/release_1_5.rst). The target stops
 # at its start when the disk of build/ has less than SIGNOFF_DISK_GB free,
 # rather than hours later in a sign-off.
 SIGNOFF_DISK_GB = 60
