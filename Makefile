@@ -5,24 +5,17 @@ BENCH_LIST = tb/bench.f
 SIGNOFF_NAME = $(DESIGN)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
-# the functional ECO on the release's layout, in a folder of its own
+# The function handed over is that of the release's RTL with three
+# patches, applied in turn to a copy of the project in each layout's folder:
+# the counter clear (release 1.1), STATUS bit 3 SATURATED (release 1.2) and
+# the SECTOR write mend (release 1.6). The released RTL and the first two
+# patches stay as they are. The ECO and metal-only layouts of releases 1.1
+# and 1.2 that carried the first two ran at commit a24c102 (doc/eco.rst).
 ECO = counter_clear
-ECO_NAME = $(DESIGN)_$(ECO)
-ECO_BUILD = build/$(ECO_NAME)
-ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCH = eco/$(ECO)/$(ECO).patch
 ECO_COPY = rtl tb model doc tests design.json
-ECO_RESULTS = $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) \
-  RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f
-# Release 1.2: spare cells on the layout of release 1.1, and a change made
-# in metal only on them, whose patch applies after the ECO's
-SPARES_NAME = $(DESIGN)_spares
-SPARES_BUILD = build/$(SPARES_NAME)
-SPARES_RESULTS = $(SPARES_BUILD)/orfs/results/asap7/$(DESIGN)/base
-SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) SIGNOFF_NAME=$(SPARES_NAME) \
-  RTL_LIST=$(ECO_BUILD)/rtl.f BENCH_LIST=$(ECO_BUILD)/bench.f DESIGN_FILE=$(ECO_BUILD)/design.json \
-  TIMING_ECO= EXTRA_CHECKS=check-spares
+MEND = sector_write
+HANDOFF_PATCHES = $(ECO_PATCH) eco/status_saturated/status_saturated.patch eco/$(MEND)/$(MEND).patch
 SPARE_SET = eco/spares/spare_set.txt
 # The grade's lowered MCS store frees a pocket of logic at the north edge,
 # which takes one of 31 area groups, and a centre then fell inside the east
@@ -31,20 +24,22 @@ SPARE_COVER = $(if $(FLOW_GRADE),32,31)
 SPARE_CONTROL = 6
 SPARE_LIMIT = 20
 
+# The 1.06 GHz layout of the hand-off function in the release's outline, from
+# its own synthesis in a folder of its own. It runs the release's flow and
+# settings, and places the spare set of release 1.2 by the same script as the
+# speed grade and the derivative.
 FIX = status_saturated
 FIX_NAME = $(DESIGN)_$(FIX)
 FIX_BUILD = build/$(FIX_NAME)
-FIX_SRC = $(FIX_BUILD)/src
-FIX_PATCHES = $(ECO_PATCH) eco/$(FIX)/$(FIX).patch
-FIX_RESULTS = $(FIX_BUILD)/orfs/results/asap7/$(DESIGN)/base
 FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) SIGNOFF_NAME=$(FIX_NAME) \
-  RTL_LIST=$(FIX_BUILD)/rtl.f BENCH_LIST=$(FIX_BUILD)/bench.f TIMING_ECO= EXTRA_CHECKS=spare-report
+  RTL_LIST=$(FIX_BUILD)/rtl.f BENCH_LIST=$(FIX_BUILD)/bench.f \
+  EXTRA_CHECKS="check-spares check-pin-places"
 
-# Release 1.3: the 1.2 GHz speed grade of release 1.2's function, from its
-# own synthesis of the RTL with both patches, in a folder of its own. It
-# runs the release's flow and constraints, with clk's period from its design
-# file and the grade's settings of each stage (FLOW_GRADE, read in
-# flow/config.mk), and places the spare set of release 1.2 by the same script.
+# The 1.2 GHz speed grade of the hand-off function, from its own synthesis,
+# in a folder of its own. It runs the release's flow and constraints, with
+# clk's period from its design file and the grade's settings of each stage
+# (FLOW_GRADE, read in flow/config.mk), and places the spare set by the same
+# script.
 GRADE = 1200
 GRADE_NAME = $(DESIGN)_$(GRADE)
 GRADE_BUILD = build/$(GRADE_NAME)
@@ -52,11 +47,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GR
   RTL_LIST=$(GRADE_BUILD)/rtl.f BENCH_LIST=$(GRADE_BUILD)/bench.f \
   EXTRA_CHECKS="check-spares check-pin-places"
 
-# Release 1.4: the derivative esm_wide, the function of release 1.2 at
-# 943 ps in the turned outline, from its own synthesis of the RTL with both
-# patches, in a folder of its own. The flow reads the outline's settings
-# (flow/wide.mk), and the spare set of release 1.2 is placed
-# by the same script.
+# The derivative esm_wide, the hand-off function at 943 ps in the turned
+# outline, from its own synthesis, in a folder of its own. The flow reads the
+# outline's settings (flow/wide.mk), and the spare set is placed by the same
+# script.
 WIDE = wide
 WIDE_NAME = $(DESIGN)_$(WIDE)
 WIDE_BUILD = build/$(WIDE_NAME)
@@ -88,7 +82,7 @@ clk_period = python3 -c 'import json, sys; \
   print("%g" % (periods[0] * $(1)))' $(DESIGN_FILE)
 
 RELEASE_BUILD = build/$(DESIGN)
-FLOW_BUILDS = $(RELEASE_BUILD) $(GRADE_BUILD) $(WIDE_BUILD)
+FLOW_BUILDS = $(RELEASE_BUILD) $(FIX_BUILD) $(GRADE_BUILD) $(WIDE_BUILD)
 THREADS = 8
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -126,14 +120,12 @@ $(BUILD)/cts.sum: $(BUILD)/placed.odb flow/config.mk $(CTS_TCL) $(FLOW_SDC) $(DE
 $(BUILD)/grt.sum: $(BUILD)/cts.odb flow/config.mk
 $(BUILD)/route.sum: $(BUILD)/grt.odb flow/config.mk
 endif
-TIMING_ECO = 1
-ifneq ($(TIMING_ECO),)
 $(BUILD)/eco.sum: $(BUILD)/routed.odb flow/eco.tcl flow/config.mk $(FLOW_SDC) $(DESIGN_FILE)
-endif
-# The speed grade and the derivative get their spare cells on the repaired
-# layout, before the final stage; the release layout has none.
+# The hand-off layouts get their spare cells on the repaired layout, before
+# the final stage; the release layout has none.
+SPARED_BUILDS = $(FIX_BUILD) $(GRADE_BUILD) $(WIDE_BUILD)
 FINAL_START = $(BUILD)/eco.odb
-ifneq ($(filter $(BUILD),$(GRADE_BUILD) $(WIDE_BUILD)),)
+ifneq ($(filter $(BUILD),$(SPARED_BUILDS)),)
 FINAL_START = $(BUILD)/spared.odb
 $(BUILD)/plan.sum: $(BUILD)/eco.def scripts/spare_plan.py
 $(BUILD)/spares.sum: $(BUILD)/plan.txt $(SPARE_SET) eco/spares/spares.tcl $(BUILD)/eco.odb flow/config.mk
@@ -148,8 +140,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(SYNTHESIZE) $@ $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth_stages > $(BUILD)/synth.log 2>&1
 	$(call synth_constraints_read,$(BUILD)/synth.log,$@)
 
-# the stages from floorplan to route; an ECO's folder starts from its own
-# routed layout
+# the stages from floorplan to route
 ifneq ($(filter $(BUILD),$(FLOW_BUILDS)),)
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.sum
 	mkdir -p $(RESULTS)
@@ -190,21 +181,12 @@ endif
 .PHONY: eco
 eco: $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt
 
-ifneq ($(TIMING_ECO),)
 $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt &: $(BUILD)/eco.sum
 	ECO_INPUT=$(abspath $(BUILD)/routed.odb) ECO_ODB=$(abspath $(BUILD)/eco.odb) \
 	  ECO_DEF=$(abspath $(BUILD)/eco.def) ECO_REPORT=$(abspath $(BUILD)/eco.rpt) \
 	  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
-else
-# The spare layout and the metal-only change keep every cell of their start,
-# so they take no timing repair, which would resize cells.
-$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.rpt &: $(BUILD)/routed.odb $(BUILD)/routed.def
-	cp $(BUILD)/routed.odb $(BUILD)/eco.odb
-	cp $(BUILD)/routed.def $(BUILD)/eco.def
-	echo "no timing repair: every cell of the start stays" > $(BUILD)/eco.rpt
-endif
 
-# The final stage starts from the ECO's database in place of the route's.
+# The final stage starts from the repaired database in place of the route's.
 # It writes the DEF, the netlist and the SPEF, and the GDS is the flow's
 # KLayout merge of that DEF with the cells' layouts.
 FINAL = $(foreach type,odb def v spef gds,$(BUILD)/final.$(type))
@@ -214,10 +196,10 @@ $(FINAL) &: $(BUILD)/final.sum
 	$(ORFS) do-finish do-gds
 	for type in odb def v spef gds; do cp $(RESULTS)/6_final.$$type $(BUILD)/final.$$type; done
 
-# The spare set of release 1.2 on the speed grade and the derivative, by the
-# same plan and script: the groups' centres from the repaired layout, the
-# cells in free sites near them with every other cell in place.
-ifneq ($(filter $(BUILD),$(GRADE_BUILD) $(WIDE_BUILD)),)
+# The spare set on each hand-off layout, by the same plan and script: the
+# groups' centres from the repaired layout, the cells in free sites near them
+# with every other cell in place.
+ifneq ($(filter $(BUILD),$(SPARED_BUILDS)),)
 $(BUILD)/plan.txt: $(BUILD)/plan.sum
 	python3 scripts/spare_plan.py --def $(BUILD)/eco.def --cover $(SPARE_COVER) --control $(SPARE_CONTROL) --out $@
 
@@ -357,14 +339,14 @@ $(VIEW_SPEF)/%.spef:
 check-sources: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/m8_sources.py --def $(BUILD)/final.def --check $(SIGNOFF_CONFIG)
 
-# every logic cell within reach of a complete spare group; on a layout whose
-# spares a change has used, the groups left whole are only reported
+# every logic cell within reach of a complete spare group
 check-spares: $(if $(AS_BUILT),,$(BUILD)/final.def)
 	python3 scripts/spare_distance.py --def $(BUILD)/final.def --set $(SPARE_SET) --unused --limit $(SPARE_LIMIT)
 
 # the outline and the signal pins of the abstract against those of release
-# 1.2, whose slot in the row the speed grade must fill; the reference is
-# written from release 1.2's abstract by make pin-reference
+# 1.2, whose slot in the row the 1.06 GHz layout and the speed grade must
+# fill; the reference was written from release 1.2's abstract by make
+# pin-reference, which now writes it from the 1.06 GHz layout's
 PIN_REFERENCE = flow/esm_1_2_pins.txt
 
 check-pin-places: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
@@ -378,9 +360,6 @@ check-pin-order: $(if $(AS_BUILT),,$(VIEWS)/esm.lef)
 .PHONY: pin-reference
 pin-reference:
 	python3 scripts/pin_places.py --write $(PIN_REFERENCE) $(FIX_BUILD)/views/esm.lef
-
-spare-report: $(if $(AS_BUILT),,$(BUILD)/final.def)
-	python3 scripts/spare_distance.py --def $(BUILD)/final.def --set $(SPARE_SET) --unused
 
 xprop:
 	RTL_LIST=$(RTL_LIST) SIMULATOR="$(SIMULATE)" bash scripts/xprop_sim.sh
@@ -397,19 +376,16 @@ own-checks:
 # the target fails if any fails. RELEASE=1 applies the release bars, under
 # which nothing may stay open and the figures are compared with
 # runs/signoff.csv. RECORD=1 renews that file, in a run without RELEASE.
-# The release and its ECOs are signed off in turn, each with its own
-# configuration, views and checks, and the last of them, the SATURATED
-# layout that integration receives, at its drop phases too. The speed grade
-# and the derivative do not
-# depend on that chain: their layouts are built beside the release's first
-# sign-off (the log in SIDE_LOG), and they are signed off after the chain,
-# since one whole sign-off runs at a time.
+# The release is signed off first, and the three hand-off layouts are built
+# beside that run (the log in SIDE_LOG). Each is then signed off in turn,
+# with its own configuration, views and checks and at its drop phases, since
+# one whole sign-off runs at a time.
 SIDE_LOG = build/side.flow.log
 
-# The six configurations with their sign-off folders and drop phases fill
-# about 43 GB of build/ at the peak (runs/release_1_5.rst). The target stops
-# at its start when the disk of build/ has less than SIGNOFF_DISK_GB free,
-# rather than hours later in a sign-off.
+# Six configurations with their sign-off folders and drop phases filled
+# about 43 GB of build/ at the peak (runs/release_1_5.rst), and the four of
+# this target take less. It stops at its start when the disk of build/ has
+# less than SIGNOFF_DISK_GB free, rather than hours later in a sign-off.
 SIGNOFF_DISK_GB = 60
 
 .PHONY: disk-check
@@ -424,17 +400,12 @@ disk-check:
 
 signoff: disk-check $(FINAL)
 	status=0; mkdir -p $(dir $(SIDE_LOG)); \
-	{ $(MAKE) --no-print-directory grade-final && $(MAKE) --no-print-directory wide-final; } > $(SIDE_LOG) 2>&1 & side=$$!; \
+	{ $(MAKE) --no-print-directory fix-final && $(MAKE) --no-print-directory grade-final && \
+	  $(MAKE) --no-print-directory wide-final; } > $(SIDE_LOG) 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(ECO_MAKE) signoff-layout || status=1; \
-	$(MAKE) --no-print-directory spares-final || status=1; \
-	$(SPARES_MAKE) signoff-layout || status=1; \
-	$(MAKE) --no-print-directory fix-final || status=1; \
-	$(FIX_MAKE) signoff-layout || status=1; \
-	$(FIX_MAKE) grid-phases || status=1; \
 	side_status=0; wait $$side || side_status=1; \
-	tail -n 20 $(SIDE_LOG); [ $$side_status -eq 0 ] || { echo "FAIL the layouts of the speed grade or the derivative"; status=1; }; \
+	tail -n 20 $(SIDE_LOG); [ $$side_status -eq 0 ] || { echo "FAIL the hand-off layouts"; status=1; }; \
+	$(MAKE) --no-print-directory fix-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	exit $$status
@@ -539,46 +510,23 @@ row-bench:
 	    $(call RANDOM_START,$$seed,esm) || exit 1; \
 	done
 
-# Functional ECO on the signed-off layout of the release. The RTL, bench,
-# model and specification changes are one patch, applied to a copy of the
-# project in the ECO's folder, and the layout is edited where the patched
-# registers' cones changed. Within the ECO's folder the stages of the release
-# are reused from the timing ECO on.
-
-.PHONY: eco-patch eco-synth eco-layout eco-final eco-views eco-signoff eco-paths
-
-eco-patch: $(ECO_BUILD)/rtl.f
-eco-synth: $(ECO_BUILD)/synth.v
-eco-layout: $(ECO_BUILD)/routed.odb
-eco-final: $(ECO_BUILD)/routed.odb
-	$(ECO_MAKE) final
-eco-views: eco-final
-	$(ECO_MAKE) views
-eco-signoff: eco-final
-	$(ECO_MAKE) signoff-layout
-
-.PHONY: spares-layout spares-final spares-views spares-signoff fix-patch fix-synth fix-layout fix-final \
-  fix-views fix-signoff fix-paths
-
-spares-layout: $(SPARES_BUILD)/routed.odb
-spares-final: $(SPARES_BUILD)/routed.odb
-	$(SPARES_MAKE) final
-spares-views: spares-final
-	$(SPARES_MAKE) views
-spares-signoff: spares-final
-	$(SPARES_MAKE) signoff-layout
+# The 1.06 GHz hand-off layout's stages, run in its own folder; fix-signoff
+# signs off its final layout as signoff-layout does the release's, and judges
+# the drop at the other phases of the assumed M8 grid.
+FIX_STAGES = synth floorplan place cts grt route eco final views early grid-phases grid-sweep scan-sim picture \
+  check-floorplan handshake-check own-checks equiv plan-paths check-clock check-slvt check-ports check-pins \
+  check-liberty check-sources check-spares check-pin-places xprop row-bench strap-current slvt-units
+.PHONY: fix-patch fix-signoff $(addprefix fix-,$(FIX_STAGES))
 
 fix-patch: $(FIX_BUILD)/rtl.f
-fix-synth: $(FIX_BUILD)/synth.v
-fix-layout: $(FIX_BUILD)/routed.odb
-fix-final: $(FIX_BUILD)/synth.v $(FIX_BUILD)/routed.odb
+$(addprefix fix-,$(FIX_STAGES)): fix-%: $(FIX_BUILD)/rtl.f
+	$(FIX_MAKE) $*
+fix-signoff: $(FIX_BUILD)/rtl.f
 	$(FIX_MAKE) final
-fix-views: fix-final
-	$(FIX_MAKE) views
-fix-grid-sweep:
-	$(FIX_MAKE) grid-sweep
-fix-signoff: fix-final
-	$(FIX_MAKE) signoff-layout
+	status=0; \
+	$(FIX_MAKE) signoff-layout || status=1; \
+	$(FIX_MAKE) grid-phases || status=1; \
+	exit $$status
 
 # The speed grade's stages, run in its own folder; grade-signoff signs off
 # its final layout as signoff-layout does the others, and judges the drop at
@@ -614,28 +562,8 @@ wide-signoff: $(WIDE_BUILD)/rtl.f
 	$(WIDE_MAKE) grid-phases || status=1; \
 	exit $$status
 
-# the worst paths through the spares that the metal-only change uses
-fix-paths:
-	for corner in SS FF; do \
-	  DEF=$(FIX_BUILD)/final.def SPEF_DIR=build/signoff/$(FIX_NAME)/parasitics CORNER=$$corner PREFIX=spare_ \
-	    ESM_DESIGN=$(abspath $(FIX_BUILD)/design.json) \
-	    $(PNR) scripts/eco_paths.tcl || exit 1; \
-	done
-
-# the worst paths through the ECO's cells, on the last sign-off's extraction
-eco-paths:
-	for corner in SS FF; do \
-	  DEF=$(ECO_BUILD)/final.def SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics CORNER=$$corner PREFIX=eco_ \
-	    ESM_DESIGN=$(abspath $(ECO_BUILD)/design.json) \
-	    $(PNR) scripts/eco_paths.tcl || exit 1; \
-	done
-
-# within the ECOs' folders the release's rules serve
+# within the hand-off layouts' folders the release's rules serve
 ifeq ($(BUILD),$(RELEASE_BUILD))
-
-$(ECO_BUILD)/patch.sum: $(ECO_PATCH) $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
-$(ECO_BUILD)/cones.sum: $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(RTL_LIST) $(RTL) scripts/eco_cones.py
-$(ECO_BUILD)/layout.sum: $(ECO_BUILD)/cones.tcl $(BUILD)/final.odb eco/$(ECO)/eco.tcl flow/config.mk
 
 # A copy of the project with the patches applied in turn, each as it stands,
 # with no offset or fuzz, and its file lists: FOLDER, PATCHES
@@ -658,83 +586,25 @@ define apply_patches
 	python3 scripts/eco_design.py $(1)/src > $(1)/design.json
 endef
 
-$(ECO_BUILD)/rtl.f $(ECO_BUILD)/bench.f $(ECO_BUILD)/design.json &: $(ECO_BUILD)/patch.sum
-	$(call apply_patches,$(ECO_BUILD),$(ECO_PATCH))
+# The 1.06 GHz hand-off layout: the three patches on a copy of its own
+$(FIX_BUILD)/patch.sum: $(HANDOFF_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 
-# the release's synthesis, on the patched RTL
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.f FORCE
-	$(ECO_MAKE) synth
+$(FIX_BUILD)/rtl.f $(FIX_BUILD)/bench.f $(FIX_BUILD)/design.json &: $(FIX_BUILD)/patch.sum
+	$(call apply_patches,$(FIX_BUILD),$(HANDOFF_PATCHES))
 
-$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sum
-	python3 scripts/eco_cones.py --old-rtl $(RTL_LIST) --new-rtl $(ECO_SRC)/rtl/esm.f \
-	  --models "$$(sed -e 's@//.*@@' tb/models.f | tr '\n' ' ')" \
-	  --old-netlist $(BUILD)/synth.v --netlist $(ECO_BUILD)/synth.v \
-	  --work $(ECO_BUILD)/cones --out $@
-
-# The ECO's layout stands where the route of the flow would leave it, so the
-# timing ECO and the final stage run on it as on the release's. The chains
-# are those of the release, since the ECO adds no register.
-$(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.def $(ECO_BUILD)/$(ECO).rpt &: $(ECO_BUILD)/layout.sum
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
-	ECO_START=$(abspath $(BUILD)/final.odb) ECO_CONES=$(abspath $(ECO_BUILD)/cones.tcl) \
-	  ECO_ODB=$(abspath $(ECO_BUILD)/routed.odb) ECO_DEF=$(abspath $(ECO_BUILD)/routed.def) \
-	  ECO_REPORT=$(abspath $(ECO_BUILD)/$(ECO).rpt) \
-	  $(call ORFS_IN,$(ECO_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/$(ECO)/eco.tcl) RUN_LOG_NAME_STEM=$(ECO)
-
-# Spare groups: their centres come from the ECO's final layout, and the
-# cells go into free sites near them with every other cell in place. The
-# function is the ECO's, so its netlist, stages and chains serve.
-$(SPARES_BUILD)/plan.sum: $(ECO_BUILD)/final.def scripts/spare_plan.py
-$(SPARES_BUILD)/layout.sum: $(SPARES_BUILD)/plan.txt $(SPARE_SET) eco/spares/spares.tcl $(ECO_BUILD)/final.odb flow/config.mk
-
-$(SPARES_BUILD)/plan.txt: $(SPARES_BUILD)/plan.sum
-	python3 scripts/spare_plan.py --def $(ECO_BUILD)/final.def --cover $(SPARE_COVER) --control $(SPARE_CONTROL) --out $@
-
-$(SPARES_BUILD)/routed.odb $(SPARES_BUILD)/routed.def $(SPARES_BUILD)/spares.rpt &: $(SPARES_BUILD)/layout.sum
-	mkdir -p $(SPARES_RESULTS)
-	cp $(ECO_RESULTS)/5_route.sdc $(SPARES_RESULTS)/5_route.sdc
-	cp $(ECO_BUILD)/scan_chains.txt $(SPARES_BUILD)/scan_chains.txt
-	rm -rf $(SPARES_BUILD)/synth_stages
-	cp -r $(ECO_BUILD)/synth_stages $(SPARES_BUILD)/synth_stages
-	SPARE_START=$(abspath $(ECO_BUILD)/final.odb) SPARE_SET=$(abspath $(SPARE_SET)) \
-	  SPARE_PLAN=$(abspath $(SPARES_BUILD)/plan.txt) SPARE_ODB=$(abspath $(SPARES_BUILD)/routed.odb) \
-	  SPARE_DEF=$(abspath $(SPARES_BUILD)/routed.def) SPARE_REPORT=$(abspath $(SPARES_BUILD)/spares.rpt) \
-	  $(call ORFS_IN,$(SPARES_BUILD)/orfs,$(ECO_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/spares/spares.tcl) RUN_LOG_NAME_STEM=spares
-
-# The speed grade: both patches on a copy of its own, and a third that sets
-# clk's period in its design file to 833 ps
-GRADE_PATCHES = $(FIX_PATCHES) eco/grade_$(GRADE)/period.patch
+# The speed grade: the three patches on a copy of its own, and a fourth that
+# sets clk's period in its design file to 833 ps
+GRADE_PATCHES = $(HANDOFF_PATCHES) eco/grade_$(GRADE)/period.patch
 $(GRADE_BUILD)/patch.sum: $(GRADE_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 
 $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/bench.f $(GRADE_BUILD)/design.json &: $(GRADE_BUILD)/patch.sum
 	$(call apply_patches,$(GRADE_BUILD),$(GRADE_PATCHES))
 
-# The derivative: both patches on a copy of its own, at the release's period
-$(WIDE_BUILD)/patch.sum: $(FIX_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+# The derivative: the three patches on a copy of its own, at the release's
+# period
+$(WIDE_BUILD)/patch.sum: $(HANDOFF_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
 
 $(WIDE_BUILD)/rtl.f $(WIDE_BUILD)/bench.f $(WIDE_BUILD)/design.json &: $(WIDE_BUILD)/patch.sum
-	$(call apply_patches,$(WIDE_BUILD),$(FIX_PATCHES))
-
-# The change in metal: both patches on a copy, the release's synthesis of
-# that RTL for the equivalence checks, and the spare layout rewired.
-$(FIX_BUILD)/patch.sum: $(FIX_PATCHES) $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
-$(FIX_BUILD)/layout.sum: $(SPARES_BUILD)/final.odb $(wildcard eco/$(FIX)/*.tcl eco/$(FIX)/*.txt) flow/config.mk
-
-$(FIX_BUILD)/rtl.f $(FIX_BUILD)/bench.f $(FIX_BUILD)/design.json &: $(FIX_BUILD)/patch.sum
-	$(call apply_patches,$(FIX_BUILD),$(FIX_PATCHES))
-
-$(FIX_BUILD)/synth.v: $(FIX_BUILD)/rtl.f FORCE
-	$(FIX_MAKE) synth
-
-$(FIX_BUILD)/routed.odb $(FIX_BUILD)/routed.def $(FIX_BUILD)/$(FIX).rpt &: $(FIX_BUILD)/layout.sum
-	mkdir -p $(FIX_RESULTS)
-	cp $(ECO_RESULTS)/5_route.sdc $(FIX_RESULTS)/5_route.sdc
-	cp $(ECO_BUILD)/scan_chains.txt $(FIX_BUILD)/scan_chains.txt
-	FIX_START=$(abspath $(SPARES_BUILD)/final.odb) FIX_GATES=$(abspath eco/$(FIX)/gates.txt) \
-	  FIX_ODB=$(abspath $(FIX_BUILD)/routed.odb) FIX_DEF=$(abspath $(FIX_BUILD)/routed.def) \
-	  FIX_REPORT=$(abspath $(FIX_BUILD)/$(FIX).rpt) \
-	  $(call ORFS_IN,$(FIX_BUILD)/orfs,$(FIX_BUILD)/synth.v) run RUN_SCRIPT=$(abspath eco/$(FIX)/eco.tcl) RUN_LOG_NAME_STEM=$(FIX)
+	$(call apply_patches,$(WIDE_BUILD),$(HANDOFF_PATCHES))
 
 endif

@@ -148,7 +148,8 @@ Minimum lengths
 The core reset must be seen by the fabric, which samples the core's reset
 status through two flops on ``hclk``. Two consecutive samples need the reset
 to span three ``hclk`` periods plus a setup window, so the minimum is four
-``hclk`` edges, 10.0 ns, which is 10.6 and so 11 ``clk`` cycles. A fabric reset
+``hclk`` edges, 10.0 ns. That is 10.6 and so 11 ``clk`` cycles at 943 ps,
+and 12.005 and so 13 cycles at the 1.2 GHz grade's 833 ps. A fabric reset
 needs one ``hclk`` edge to clear the fabric. Two cycles (5 ns) are specified
 so that a request that was raised just before the reset has reached the
 core's synchronizer, or has fallen, before the fabric can start a new one.

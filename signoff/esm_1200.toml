@@ -1,5 +1,5 @@
 include = ["signoff/esm_1200.limits.toml", "signoff/esm_block.toml"]
-# the RTL of release 1.2 (both patches on a copy) with clk at 833 ps
+# the RTL of the release with the three patches on a copy, with clk at 833 ps
 design = "$design_file"
 
 [vars]

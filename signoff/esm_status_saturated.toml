@@ -1,4 +1,5 @@
 include = ["signoff/esm.limits.toml", "signoff/esm_block.toml"]
+# the RTL of the release with the three patches on a copy, at 943 ps
 design = "$design_file"
 
 [vars]
@@ -8,36 +9,6 @@ design_file = "build/esm_status_saturated/design.json"
 synth = "build/esm_status_saturated/synth.v"
 def = "build/esm_status_saturated/final.def"
 gds = "build/esm_status_saturated/final.gds"
-
-# The spare layout is the start, and the change is made in metal only: every
-# cell, filler included, stays as it is, and so do the ports, pins, outline
-# and clock tree.
-[frozen]
-start = "build/esm_spares/final.def"
-keep = ["base_layers", "ports", "pin_order", "pins", "outline", "clock_tree"]
-
-# Targets from the gate-level change (eco/status_saturated/gates.txt, derived
-# in doc/eco.rst): no cell changes, and 21 nets gain or lose pins. The router
-# may route again up to five neighbouring nets for each of them.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 130
 
 # The chip's M8 straps are taken to come in VDD and VSS pairs 2.7 um apart,
 # a pair every 21.6 um (twice the pitch of the block's M7 straps), with the
@@ -71,10 +42,19 @@ sources.VSS = [
   ["M7", 3.080, 213.84], ["M7", 13.880, 213.84], ["M7", 24.680, 213.84], ["M7", 35.480, 213.84], ["M7", 46.280, 213.84], ["M7", 57.080, 213.84], ["M7", 67.880, 213.84], ["M7", 78.680, 213.84], ["M7", 89.480, 213.84], ["M7", 100.280, 213.84], ["M7", 105.680, 213.84], ["M7", 111.080, 213.84], ["M7", 113.780, 213.84], ["M7", 116.480, 213.84], ["M7", 119.180, 213.84], ["M7", 121.880, 213.84], ["M7", 124.580, 213.84], ["M7", 127.280, 213.84], ["M7", 129.980, 213.84], ["M7", 132.680, 213.84], ["M7", 138.080, 213.84],
 ]
 
-# the masks below metal
+# faults for the project's own checks on the hand-off layout
 [[fault]]
-name = "fix_cell_resized"
-build = "python3 tests/faults/resize_fix_cell.py"
-fails = "frozen:base_layers"
+name = "saturated_pin_moved"
+build = "python3 tests/faults/move_east_pin.py build/esm_status_saturated/views/esm.lef"
+command = "make check-pin-places AS_BUILT=1 BUILD=build/esm_status_saturated"
+says = "FAIL pin places: ing_out_data[5] is at"
 release = true
-needs = ["build/esm_status_saturated/final.def", "build/esm_spares/final.def"]
+needs = ["build/esm_status_saturated/views/esm.lef"]
+
+[[fault]]
+name = "saturated_spare_group_removed"
+build = "python3 tests/faults/remove_spare_group.py build/esm_status_saturated/final.def"
+command = "make check-spares AS_BUILT=1 BUILD=build/esm_status_saturated"
+says = "FAIL spares: largest distance"
+release = true
+needs = ["build/esm_status_saturated/final.def"]

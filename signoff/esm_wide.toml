@@ -1,5 +1,5 @@
 include = ["signoff/esm_wide.limits.toml", "signoff/esm_block.toml"]
-# the RTL of release 1.2 (both patches on a copy) in the turned outline
+# the RTL of the release with the three patches on a copy, in the turned outline
 design = "$design_file"
 
 [vars]
