@@ -1,3 +1,83 @@
+Function changes after release 1.0
+==================================
+
+The function handed over is that of release 1.0's RTL with three patches,
+applied in turn to a copy of the project with no offset or fuzz: the
+counter clear (release 1.1), STATUS bit 3 SATURATED (release 1.2) and the
+SECTOR write mend (release 1.6). rtl/ and the first two patches stay as
+released. Each patch changes the specification, the RTL and the testbench,
+and the first two the model too.
+
+Each hand-off layout is built from its own synthesis of that function with
+the release's flow and constraints, and the spare set of release 1.2 is
+placed on the repaired layout before the final stage:
+
+====================  =======  ============  ==========================
+Configuration         clk      Outline       Folder
+====================  =======  ============  ==========================
+esm_status_saturated  943 ps   as specified  build/esm_status_saturated
+esm_1200              833 ps   as specified  build/esm_1200
+esm_wide              943 ps   turned        build/esm_wide
+====================  =======  ============  ==========================
+
+``fix-STAGE``, ``grade-STAGE`` and ``wide-STAGE`` run one stage in a folder,
+and ``fix-signoff``, ``grade-signoff`` and ``wide-signoff`` sign a layout off
+with the project's own checks and its drop phases.
+
+Releases 1.1 and 1.2 were carried by an ECO on release 1.0's layout, a spare
+layout and a change in metal only, described in the sections after the
+mend. Their scripts stay in eco/ and scripts/, and ``make signoff`` at
+commit a24c102 builds and signs them off. The current build and CI do not
+run them.
+
+SECTOR write mend
+=================
+
+A ``SECTOR`` write takes effect at the end of its clearing cycle, as every
+accepted write does, and from the next cycle on the loader, ``LOADED`` and
+COMPLETE act on the new sector. A beat judged in the clearing cycle meets
+the old sector and the old load, and a beat judged later meets the new
+sector with the loader holding, so each beat, each completing frame and
+each pass start falls wholly before or wholly after the write. The patch is
+eco/sector_write/sector_write.patch.
+
+In the RTL the register block passes the strobe of the clearing cycle
+(``sector_accept``) to the loader, beside the strobe registered one cycle
+later (``sector_write``). At the end of the clearing cycle the loader enters
+its hold state with no reference user, its idle-gap timer restarts and every
+``LOADED`` flag clears, a flag set at the same edge included. A load
+captured up to then never sets its flag: the flag that it would set at the
+end of the next cycle is cleared by ``sector_write``, and later ones are
+cancelled in the norm pipeline, as before. Because the loader holds from the
+cycle after the clearing cycle, capture and the framing count need no term
+of their own for the write. No register is added.
+
+============================  ==========================================  =========
+File                          Change                                      Lines
+============================  ==========================================  =========
+doc/interface.rst             the write's cycle for the loader, LOADED    +38 -23
+                              and COMPLETE, and the nine points below
+rtl/esm_cfg_regs.sv           strobe of the clearing cycle as a port      +5 -2
+rtl/esm_ingest.sv             loader, gap timer and LOADED on that        +16 -6
+                              strobe
+rtl/esm.sv                    the strobe between the units                +3
+tb/esm_tb.sv                  SECTOR sweep in auto_frames, beat around    +178 -5
+                              the write in framing, reset minimum at
+                              the running period
+tb/README.rst                 the two sequences and their checks          +56 -8
+============================  ==========================================  =========
+
+The specification also gains, without a change of behaviour: the cycle in
+which the loader judges a beat, the PASS and ERROR rules of the start
+cycle, the reference user after a ``SECTOR`` write, the latency of the
+``LOADED`` flags and of COMPLETE, the framing error of a load left open at a
+pass start, the clearing cycle of every register, ``hreadyout`` outside a
+data phase, and the ``rst_n`` minimum of the 1.2 GHz grade (13 cycles, from
+the 10.0 ns derived in doc/plan.rst).
+
+The model is unchanged, since it holds the arithmetic, the records and the
+counters but not the loader's timing.
+
 ECO: counter clear
 ==================
 
@@ -51,8 +131,8 @@ release 1.0.
 How make builds it
 ------------------
 
-The ECO has its own folder, build/esm_counter_clear, and its own sign-off
-configuration, signoff/esm_counter_clear.toml. ``make signoff`` builds and
+At commit a24c102 the ECO has its own folder, build/esm_counter_clear, and
+its own sign-off configuration, signoff/esm_counter_clear.toml. ``make signoff`` builds and
 signs off release 1.0, then builds the ECO and signs it off with the same
 steps and the same own checks. Each step can also be made alone:
 
@@ -287,7 +367,7 @@ frozen:base_layers.
 How make builds release 1.2
 ===========================
 
-Each step has a folder and a sign-off configuration of its own:
+At commit a24c102 each step has a folder and a sign-off configuration of its own:
 build/esm_spares with signoff/esm_spares.toml, and build/esm_status_saturated
 with signoff/esm_status_saturated.toml. ``make signoff`` builds and signs
 off release 1.0, the counter-clear ECO, the spare layout and the metal-only
