@@ -46,3 +46,12 @@ grade_1_5_record,b99abb1,sign-off of the grade's new layout (record run; 32 area
 drop_sweep_1200,1987cdf,drop over the whole pitch of the grade's final layout (16 phases; worst 1.15% VDD at 0.1667 and VSS at 0.4167),,,,,,
 drc_draws_1_5,e19c9f7,DRC draws on the grade's new layout (record run and seeds 24 18 16; windows checked 148 of 330),,,,,0,
 release_1_5,a24c102,release run: all six configurations pass under the release bars in one uninterrupted make signoff RELEASE=1 (221 minutes; peak disk 43.2 GiB),21.4,0,7.5,,0,
+sector_write_bench,4631a0a,the two new testbench sequences on the function of release 1.2 (auto_frames and framing fail: pass on the old frame with the new sector; 49 beats dropped) and on the mended function (all twelve runs pass at 943 and 833 ps),,,,,,
+saturated_1_6_record,91d23ed,sign-off of the 1.06 GHz hand-off layout from its own synthesis (record run; 37 spare groups 17.54 um; drop at five phases worst 1.72% at 0.79),38.0,0,6.5,0,0,7761.2
+grade_1_6_record,91d23ed,sign-off of the grade's layout of the mended function (record run; 38 spare groups 17.71 um; drop at five phases worst 1.15% at 0.1667),44.0,0,9.0,0,0,8049.2
+wide_1_6_record,91d23ed,sign-off of the derivative's layout of the mended function (record run; 37 spare groups 16.87 um; drop at nine phases worst 1.057% at 0.19),36.6,0,9.2,0,0,7668.1
+drop_sweep_1_6,91d23ed,drop over the whole pitch of the three new layouts (16 phases each; 1.72% at 0.79; 1.15% at 0.1667; 1.05% at 0.25),,,,,,
+saturated_1_6_release,91d23ed,sign-off of the 1.06 GHz layout under the release bars (faults 2 of 2; record 18/18),38.0,0,6.5,,0,7761.2
+grade_1_6_release,91d23ed,sign-off of the grade under the release bars (faults 4 of 4; record 18/18),44.0,0,9.0,,0,8049.2
+wide_1_6_release,91d23ed,sign-off of the derivative under the release bars (faults 5 of 5; record 19/19),36.6,0,9.2,,0,7668.1
+drc_draws_1_6,91d23ed,DRC draws on the three new layouts (default and seeds 24 18; windows checked 135 134 129 of 330),,,,,0,
