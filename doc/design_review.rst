@@ -15,7 +15,8 @@ the review of its floorplan, pin, grid and clock plan before its first
 routed run, which worked the cases of the plan alone. The speed grade's
 lowered MCS store of release 1.5 adds G1, from a review of its plan and
 trial route before the routed run by a reader with no part in the change.
-All are kept in the same form.
+F1 and F2 are two faults of the released function at a ``SECTOR`` write,
+mended in release 1.6. All are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +325,27 @@ All are kept in the same form.
        (21.31 um) and the phases without a strap above.
      - ``make grade-check-spares``, ``make grade-grid-phases`` and the fault
        grade_mcs_at_edge in the grade's record run (runs/grade_mcs.rst)
+   * - F1
+     - With AUTO set, a ``SECTOR`` write whose clearing cycle ended as the
+       last ``LOADED`` flag of a frame was set ended with OKAY, and the pass
+       that started in the next cycle ran on the old frame with the new
+       sector in its records: the loader cleared the flags only one cycle
+       after the register changed.
+     - major
+     - The write clears ``LOADED`` at the end of its clearing cycle, a flag
+       set at the same edge included, and no load captured before then sets
+       a flag later (eco/sector_write/sector_write.patch).
+     - ``auto_frames``: a write to another sector clearing at every cycle
+       from ten cycles before to ten after the frame's completion
+   * - F2
+     - An own-sector beat judged in the cycle after a ``SECTOR`` write's
+       clearing cycle was ignored while the loader moved to its hold state,
+       so the next user became the reference and its whole load was
+       dropped.
+     - moderate
+     - The loader enters its hold state, and its gap timer restarts, at the
+       end of the clearing cycle, so that beat is the first own-sector beat
+       after the write.
+     - ``framing``: a beat from three cycles before to three after the
+       clearing cycle, then another user's load, after a core reset, with
+       the sector written again and with a change of sector

@@ -11,38 +11,27 @@ connection and the reset at power-up.
 Views
 -----
 
-``make views`` collects the hand-off files of the block in build/esm/views/.
-They are taken from the layout and the constraints that the last sign-off
-run read, and the target stops if the checksums of build/esm/final.def,
-final.gds or a mode's constraints differ from those in that run's report
-(build/signoff/esm/report.json).
+``make views`` collects the hand-off files of a layout into the views/
+folder of its build folder. They are taken from the layout and the
+constraints that the last sign-off run of that layout read, and the target
+stops if the checksums of its final.def, final.gds or a mode's constraints
+differ from those in that run's report (build/signoff/NAME/report.json).
 
-Two releases are handed over. Release 1.0 is the layout that the flow builds
-from rtl/. Release 1.1 is that layout after the counter-clear ECO
-(doc/eco.rst), whose views ``make eco-views`` writes in the same way into
-build/esm_counter_clear/views/, checked against the ECO's own sign-off run
-(build/signoff/esm_counter_clear/report.json). The two sets hold the same
-files with the same ports, pin shapes, outline and supply pins, and the
-abstract esm.lef of both is the same file. Their timing differs only in the paths
-through the two counters and the register decode, and the netlist, DEF, GDS
-and SPEF of release 1.1 must replace those of 1.0 together.
+Three sets are handed over, one for each hand-off layout, all with the
+function of release 1.6 (doc/eco.rst): ``make fix-views`` writes the
+1.06 GHz layout's into build/esm_status_saturated/views/, ``make
+grade-views`` the 1.2 GHz grade's into build/esm_1200/views/ and ``make
+wide-views`` the derivative's into build/esm_wide/views/. Each layout comes
+from its own synthesis, so a set's netlist, DEF, GDS, SPEF and Liberty views
+never mix with another's. The cell is named ``esm`` in all three.
 
-Release 1.2 adds two more sets, written by ``make spares-views`` into
-build/esm_spares/views/ and by ``make fix-views`` into
-build/esm_status_saturated/views/. The first is release 1.1 with 703 spare
-cells in 37 groups, and the second that layout after a change made in metal
-only (STATUS bit 3). The abstract esm.lef and the pin list of both are
-byte-identical to those of release 1.1. The second set is the one to build
-with, and the spare layout's GDS is the base against which the change's
-metal masks differ.
-
-The spare cells are named ``spare_gNN_KIND`` (37 groups, NN from 00 to 36)
-and each group's tie cell drives all its inputs on the net ``spare_gNN_low``.
+Each layout holds the spare set of release 1.2, named ``spare_gNN_KIND``
+(37 groups on the 1.06 GHz layout and the derivative, 38 on the grade), and
+each group's tie cell drives all its inputs on the net ``spare_gNN_low``.
 Their outputs are open. They carry dont_touch in the block's database, which
 the DEF and the netlist do not hold, so a flow that reads the block's
 netlist for a flat run must keep every ``spare_*`` cell and its tie net from
-being removed or resized. The spares used by the release 1.2 change (a
-buffer of g36 and six gates of g34) drive logic and are no longer spares.
+being removed or resized. No spare is used.
 
 =================  ============================================================
 File               Content
@@ -185,69 +174,57 @@ register chosen among those 917. With it the worst shift hold slack read
 22.669 ps at SS and 5.336 ps at FF, where the project's constraints give
 19.959 and 6.623 ps, as the current file does.
 
-Release 1.3 adds the 1.2 GHz speed grade, whose set ``make grade-views``
-writes into build/esm_1200/views/, checked against the grade's own sign-off
-run (build/signoff/esm_1200/report.json). It is the function of release 1.2
-laid out again from its own synthesis at 833 ps, and holds the same files.
-Release 1.5 lays it out once more, with the MCS store 18.3 um below the
-north edge of the core (doc/plan.rst, "The MCS store lowered"), and its
-set replaces release 1.3's; the figures below are release 1.5's.
-Its netlist, DEF, GDS, SPEF and Liberty are its own, and none of them mixes
-with the release 1.2 set. The cell is still named ``esm``.
+The 1.2 GHz speed grade esm_1200 is the same function laid out from its own
+synthesis at 833 ps, with the MCS store 18.3 um below the north edge of the
+core (doc/plan.rst, "The MCS store lowered"). At the boundary the two grades
+agree where a slot of the row needs it and differ in timing and power:
 
-At the boundary the two grades agree where a slot of the row needs it and
-differ in timing and power:
-
-* Outline, pin order and pin shapes are those of release 1.2: the pin list
-  (esm_pins.txt) is byte-identical, and ``make grade-check-pin-places``
-  compares every signal pin's layer and rectangle and the outline with
-  flow/esm_1_2_pins.txt, written from release 1.2's abstract. The M7
-  supply straps, and so the supply pins, stand where they stand in release
-  1.2. The grade has no SLVT cell, and its esm.lef is byte-identical to
-  release 1.2's (release 1.3's had two obstructions on the SLVT implant
-  layers).
+* Outline, pin order and pin shapes are those of release 1.2 in both:
+  ``make fix-check-pin-places`` and ``make grade-check-pin-places`` compare
+  every signal pin's layer and rectangle and the outline with
+  flow/esm_1_2_pins.txt, written from release 1.2's abstract. The M7 supply
+  straps, and so the supply pins, stand where they stand in release 1.2.
+  Neither grade has an SLVT cell, and the esm.lef and esm_pins.txt of the
+  two are byte-identical.
 * The Liberty views are the grade's: ``clk`` at 833 ps, and on the stream
-  path that binds between two copies the clock-to-output at SS is 465.7 ps
-  (``ing_out_data[51]``) against 510.2 ps (``ing_out_tag[7]``) in release
-  1.2, since the grade's output cones are faster. Between two copies of the
-  grade at 833 ps the stream paths keep 361.6 ps of setup slack at SS and
-  88.0 ps of hold slack at FF (``make grade-check-ports``). The AHB-Lite
-  port is timed on ``hclk`` at 400 MHz as before.
+  path that binds between two copies the clock-to-output at SS is up to
+  564.4 ps (``ing_out_tag[7]``) against 509.3 ps (``ing_out_data[101]``) at
+  1.06 GHz. Between two copies of the grade at 833 ps the stream paths keep
+  299.2 ps of setup slack at SS and 81.2 ps of hold slack at FF (``make
+  grade-check-ports``), against 460.8 and 78.1 ps between two copies of the
+  1.06 GHz layout at 943 ps. The AHB-Lite port is timed on ``hclk`` at
+  400 MHz in both.
 * The SDC files are written from the release's constraints, which take
   ``clk``'s period from the grade's design file. esm_func.sdc therefore
   holds ``clk`` at 833 ps and bounds ``rst_n`` and the ``hclk`` to ``clk``
   crossing at one period (833 ps). esm_shift.sdc shifts at 10 ns as the
   release's does, and bounds ``rst_n`` at the same functional period.
-* Power on the sign-off workload at TT is 77.5 mW against 67.7 mW (the SRAM
+* Power on the sign-off workload at TT is 77.4 mW against 67.6 mW (the SRAM
   powers that the specification states, scaled by 1.2 / 1.06, and the
-  logic's switching at the faster clock); leakage is 1.06 against 1.05 mW.
-  Each M7 strap passes up to 9.9 mA (VDD at x = 3.8 um) where release 1.2's
-  passed up to 9.0 mA, 112 mA in all on each rail. The drop on the assumed
-  M8 grid reads 1.09% at phase 0 and at most 1.15% over the whole
-  pitch, against 1.72% for release 1.2 (the table under Supply), so the
-  chip's M8 and M9 grid has more room above the grade than above release
-  1.2: judge the chip's grid drop against 2% less 1.15% where a
-  row of the grade stands.
+  logic's switching at the faster clock); leakage is 1.05 mW in both. Each
+  M7 strap passes up to 10.0 mA (VDD at x = 3.8 um), 112 mA in all on each
+  rail. The drop on the assumed M8 grid reads 1.09% at phase 0 and at most
+  1.15% over the whole pitch, against 1.72% at 1.06 GHz (the table under
+  Supply), so the chip's M8 and M9 grid has more room above the grade: judge
+  the chip's grid drop against 2% less 1.15% where a row of the grade
+  stands.
 
 A row holds one grade. The stream paths between neighbours are timed only
-between copies of the same grade (a release 1.2 block, run at 1.2 GHz, would
+between copies of the same grade (a 1.06 GHz block, run at 1.2 GHz, would
 miss its own setup), and the row's ``clk`` is one clock at the grade's
 period. Integration picks the grade for the whole row and takes all eight
 copies' views from one set.
 
-Release 1.4 adds the derivative esm_wide, the function of release 1.2 at
-1.06 GHz in an outline turned for a row no taller than 150 um. ``make
-wide-views`` writes its set into build/esm_wide/views/, checked against its
-own sign-off run (build/signoff/esm_wide/report.json). It holds the same
-files, laid out anew from its own synthesis, and the cell is still named
-``esm``. A chip uses one outline: a row of the derivative is 8 × 216.540 =
-1,732.32 um long and 144.450 um tall, against 1,154.74 by 216.540 um for
-release 1.2 or the grade, and the two outlines never mix in a row.
+The derivative esm_wide is the same function at 1.06 GHz in an outline
+turned for a row no taller than 150 um. A chip uses one outline: a row of
+the derivative is 8 × 216.540 = 1,732.32 um long and 144.450 um tall,
+against 1,154.74 by 216.540 um for the 1.06 GHz layout or the grade, and the
+two outlines never mix in a row.
 
 * Outline: 216.540 by 144.450 um (31,279 um²), 1.499 times as wide as tall.
   The eight SRAMs stand in one row against the north edge (doc/plan.rst,
-  "Derivative esm_wide"), so the abstract's obstructions differ from release
-  1.2's everywhere.
+  "Derivative esm_wide"), so the abstract's obstructions differ from those
+  of the other outline everywhere.
 * Pins: the same 512 signal pins as release 1.2, in the same order on each
   edge and on the same layers (``make wide-check-pin-order`` against
   flow/esm_1_2_pins.txt). The 202 stream pins of each side lie in a band
@@ -261,18 +238,18 @@ release 1.2 or the grade, and the two outlines never mix in a row.
   core, an extra pair halfway between them over each of the six vector
   SRAMs, and a pair every 2.7 um over the column of the norm and MCS stores
   (die x 198.7 to 215.5 um): 33 straps of each net, the supply pins. The
-  drop analysis assumes the same M8 grid as for release 1.2, measured from
-  the top of the core (die y 139.05 um for the northmost VDD strap at phase
-  0), and ``make wide-grid-phases`` judges nine phases, among them those
+  drop analysis assumes the same M8 grid as for the other outline, measured
+  from the top of the core (die y 139.05 um for the northmost VDD strap at
+  phase 0), and ``make wide-grid-phases`` judges nine phases, among them those
   just before a strap enters at the north end and just after one leaves at
-  the south end. The worst strap carries 4.75 mA (VSS at x = 40.7 um) at
-  phase 0, 97.8 mA in all on each rail.
-* Timing: ``clk`` at 943 ps as in release 1.2. The port registers of the
-  streams stand inside the die (doc/plan.rst), so the clock-to-output of a
-  stream output at SS is up to 510.4 ps (``res_out_data[28]``) against
-  510.2 ps in release 1.2. Between two copies of the derivative the stream
-  paths keep 394.8 ps of setup slack at SS and 107.3 ps of hold slack at FF
-  (``make wide-check-ports``).
+  the south end. The worst strap carries 4.9 mA (VSS at x = 40.7 um) at
+  phase 0, 97.6 mA in all on VDD and 97.0 mA on VSS.
+* Timing: ``clk`` at 943 ps as in the 1.06 GHz layout. The port registers
+  of the streams stand inside the die (doc/plan.rst), and the
+  clock-to-output of a stream output at SS is up to 488.9 ps
+  (``ing_out_data[1]``) against 509.3 ps in the 1.06 GHz layout. Between two
+  copies of the derivative the stream paths keep 416.1 ps of setup slack at
+  SS and 98.1 ps of hold slack at FF (``make wide-check-ports``).
 
 Abutment
 --------
@@ -311,17 +288,18 @@ is the MCS store at every phase:
 =======================  ===============  ===============  =============================
 Layout                   Worst VDD        Worst VSS        Sweep
 =======================  ===============  ===============  =============================
-release 1.2 (SATURATED)  1.72% at 0.79    1.71% at 0.92    runs/drop_sweep_saturated.txt
-esm_1200 (release 1.5)   1.15% at 0.1667  1.15% at 0.4167  runs/drop_sweep_1200.txt
-esm_wide                 1.00% at 0.1667  1.06% at 0.25    runs/drop_sweep_wide.txt
+esm_status_saturated     1.72% at 0.79    1.70% at 0.92    runs/drop_sweep_saturated.txt
+esm_1200                 1.15% at 0.1667  1.15% at 0.4167  runs/drop_sweep_1200.txt
+esm_wide                 1.00% at 0.0833  1.05% at 0.25    runs/drop_sweep_wide.txt
 =======================  ===============  ===============  =============================
 
 Each holds 2% at every phase, so the chip's M8 grid may take any phase at
 that pitch. Between the sweep's steps the figure can be a little higher: on
-the derivative, phase 0.19 of its list in make reads 1.0641% on VSS, 0.001
-points above the sweep's worst at 0.25. A coarser M8 pitch, or one without a strap of each net within 21.6 um
-of the top edge, must be judged again. The drop of the chip's own M8 and M9
-grid comes on top of the block's, and the two must be budgeted together.
+the derivative, phase 0.19 of its list in make reads 1.057% on VSS, 0.003
+points above the sweep's worst at 0.25. A coarser M8 pitch, or one without a
+strap of each net within 21.6 um of the top edge, must be judged again. The
+drop of the chip's own M8 and M9 grid comes on top of the block's, and the
+two must be budgeted together.
 
 The current that each M7 strap passes down to the block, at the power of the
 sign-off workload (TT, 67.7 mW, including the SRAM power that the
@@ -371,25 +349,24 @@ adds for each (3.0 mW for each 256x128, 2.0 mW for the 256x64 and 0.5 mW
 for the 64x28 at 1.06 GHz, scaled by 1.2 / 1.06 for the 1.2 GHz grade), so
 it is an estimate and errs high. Leakage is contained in the groups.
 
-=====================  ===========  ========  ========
-Group, mW              Release 1.2  esm_1200  esm_wide
-=====================  ===========  ========  ========
-clock tree             3.55         4.09      3.59
-sequential             10.11        11.86     9.97
-combinational          9.32         11.06     9.34
-SRAMs (macros)         44.71        50.50     44.83
-total                  67.69        77.51     67.73
-of it leakage          1.05         1.06      1.05
-logic (total − SRAMs)  22.98        27.01     22.90
-=====================  ===========  ========  ========
+=====================  ====================  ========  ========
+Group, mW              esm_status_saturated  esm_1200  esm_wide
+=====================  ====================  ========  ========
+clock tree             3.50                  4.01      3.47
+sequential             10.08                 11.47     10.10
+combinational          9.27                  11.44     9.14
+SRAMs (macros)         44.71                 50.51     44.83
+total                  67.57                 77.43     67.54
+of it leakage          1.05                  1.05      1.05
+logic (total − SRAMs)  22.86                 26.92     22.71
+=====================  ====================  ========  ========
 
-Of the SRAMs' part, the specification's additions are 20.50 mW (release 1.2
-and esm_wide) and 23.24 mW (esm_1200), and the views give the rest, 24.21,
-27.26 and 24.33 mW. The logic of the derivative draws what release 1.2's
-does within 0.1 mW, with 3% less wire (367,963 against 378,715 um). The
-figures of release 1.2 and the derivative are those of the release run of
-release 1.4 (runs/release_1_4.rst), and the grade's those of its record run
-of release 1.5 (runs/grade_mcs.rst).
+Of the SRAMs' part, the specification's additions are 20.50 mW (the
+1.06 GHz layout and esm_wide) and 23.24 mW (esm_1200), and the views give
+the rest, 24.21, 27.27 and 24.33 mW. The logic of the derivative draws
+0.15 mW less than that of the 1.06 GHz layout, with 2% less wire (366,151
+against 373,798 um). The figures are those of the record runs of release
+1.6 (runs/release_1_6.rst).
 
 Reset of the row
 ----------------

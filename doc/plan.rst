@@ -336,7 +336,9 @@ Release 1.3 adds a second speed grade of the block: the function of release
 Every other target stands. This section is the plan for it, made from the
 grade's own synthesis at 833 ps placed on the release floorplan by the
 release flow, with the flow's SLVT swap turned off (``SLVT_ROUNDS=0``), so
-that the placement shows what the logic alone gives.
+that the placement shows what the logic alone gives. Since release 1.6 the
+grade carries the function with the SECTOR write mend as well (doc/eco.rst),
+on the same floorplan and settings.
 
 Where the placement stands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,7 +611,9 @@ offset, layer and shape of its west counterpart, the south pins, the clocks,
 port budgets, scan, insertion and skew, SLVT share, M1 to M7, the 2% drop at
 every phase of the assumed M8 grid and the Liberty match. The configuration
 is ``esm_wide`` (build/esm_wide), and the cell is still named ``esm``. A chip
-uses one outline.
+uses one outline. Since release 1.6 the derivative carries the function with
+the SECTOR write mend as well (doc/eco.rst), in the same outline and
+settings.
 
 This section is the plan for the derivative. Its figures come from the
 derivative's own synthesis of the patched RTL placed and routed by the flow

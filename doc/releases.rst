@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 mends the function at a ``SECTOR`` write and makes nine points
+of the interface specification explicit. The write now acts on the loader,
+``LOADED`` and COMPLETE from the end of its clearing cycle, so that a beat, a
+completing frame or a pass start meets it wholly before or wholly after it
+(doc/eco.rst, "SECTOR write mend"). The mend is a third patch,
+eco/sector_write/sector_write.patch, after the counter-clear and SATURATED
+patches, which stay as released, and it carries the specification's new
+text and two directed testbench sequences. Both sequences fail on the
+function of release 1.2 and pass on the mended one.
+
+The three hand-off layouts are laid out again from their own syntheses of
+the mended function, the 1.06 GHz one in the release's outline by the flow
+of the grade and the derivative, with the spare set placed before the final
+stage (doc/eco.rst). The ECO on release 1.0's layout, the spare layout and
+the metal-only change are no longer built. Their scripts stay in the tree,
+and they run at commit a24c102.
+
+=====================================  ======================  ======================
+Figure (1.06 GHz, grade, derivative)   Release 1.5             Release 1.6
+=====================================  ======================  ======================
+setup at SS, func                      +21.4, +32.5, +29.4 ps  +38.0, +44.0, +36.6 ps
+hold at FF                             +7.5, +5.8, +9.7 ps     +6.5, +9.0, +9.2 ps
+worst drop over the pitch              1.72, 1.15, 1.06%       1.72, 1.15, 1.05%
+power at TT                            67.7, 77.5, 67.7 mW     67.6, 77.4, 67.5 mW
+spare groups                           37, 38, 37              37, 38, 37
+=====================================  ======================  ======================
+
+Each layout passed a record run and then a run under the release bars,
+one whole sign-off at a time in the working build, with every fault caught
+(two new ones for the 1.06 GHz layout, whose own checks now include the
+spare distance and the pin places), every own check and every drop phase
+within 2% (runs/release_1_6.rst). No clean clone ran ``make signoff
+RELEASE=1`` for this release.
+
 Release 1.5
 -----------
 
