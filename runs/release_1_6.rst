@@ -163,9 +163,11 @@ the sign-off runs, drop sweeps and DRC draws::
 
   ci: 27 passed, 0 failed
 
-The four steps of the counter-clear copy left CI with the layouts that they
-served, and the 1.06 GHz layout's placement, early sign-off and floorplan
-check joined it.
+On a clean clone of be3ff56, with nothing else running, the same 27 steps
+passed in 26.1 minutes (02:49 to 03:15), above the 20 minutes aimed at: the
+four early sign-offs take about 3 minutes each. The four steps of the
+counter-clear copy left CI with the layouts that they served, and the
+1.06 GHz layout's placement, early sign-off and floorplan check joined it.
 
 Not run
 -------
